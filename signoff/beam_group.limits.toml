@@ -1,0 +1,39 @@
+# ==============================================================================
+# beam_group.limits.toml  beam-group partition, specification limits
+# ==============================================================================
+
+kind  = "block"
+kit   = "asap7"
+cells = 50000
+
+# Static IR drop adds to the top's 2.5%, within 3% per rail.
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 0.941
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Line-delay SRAMs, all active
+[power]
+macro_mw.fakeram_256x64 = 3.0
