@@ -209,7 +209,9 @@ Registers
 
 The registers lie in the core clock domain and are reached over APB. All are
 32 bits wide; unused bits read zero and ignore writes. Values above a field's
-range are clamped when written, and reads return the clamped value.
+range are clamped when written, and reads return the clamped value. The
+clamp acts on the field's own bits as written, so bits above the field are
+dropped first (``STAGGER`` written as 3,000 holds 952).
 
 Control and status
 ------------------
@@ -251,6 +253,10 @@ Register       Bits     Field           Reset   Range         Clamp
 ``SWEEP_MODE`` 14       ``FLUSH``       0
 ``SWEEP_MODE`` 19..16   ``SEAM``        0
 =============  =======  ==============  ======  ============  =============
+
+``ACTIVE_LEN``, ``ACTIVE_MODE`` and ``FACET`` reset to zero. ``PREV_LEN``
+reads the length that the last accepted sweep compared its buffered columns
+against, so it is zero until the second sweep after a reset.
 
 ``STATUS.PENDING`` is set by a write of ``CTRL`` and cleared when an accepted
 request takes the committed set. A request accepted in the same cycle as a
