@@ -1,0 +1,193 @@
+============================
+Lacewing-BIF design review
+============================
+
+.. sectnum::
+
+Cases
+=====
+
+Before design work, the Lacewing-BIF design specification was checked by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the hazards of the design. Only faults that could be shown with a failing case
+were kept. Cases DR-1 to DR-12 came from the first pass. DR-13 and DR-14 were
+found on a second reading of the clocking and the sweep control. Every case was
+held, and its fix is part of the specification.
+
+The cases are listed below with the test or run that covers each. Results are
+kept in the run records, and a case whose covering run has not been made is
+still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 6 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Verdict
+     - Fix
+     - Covered by
+   * - DR-1
+     - Partition outline. At a 105 um side, 25,000 cells give 50.9%
+       utilization instead of 54%. The unit table summed to 23,500 cells, and
+       two rows of four SRAMs along the south and east edges need 108.9 um
+       with their pin channels.
+     - high
+     - held
+     - Side derived from the SRAM area and the cell area at 54%, first 104 um,
+       fixed at RTL freeze. The SRAMs form one 86.9 x 84 um block of two rows
+       of mirrored pairs around 10 um pin channels. The unit table sums to
+       25,000 cells with the beam gains in the partition.
+     - floorplan rules and utilization scripts in CI, run record of the
+       first placement
+   * - DR-2
+     - Top-level IR drop. The macros draw 136 mW (estimate), 1.76 W/mm2 over
+       the die. One feed point per bump on the 50 um pitch gives about 3% at
+       the top alone, above a 2% share.
+     - high
+     - held
+     - Each bump feeds the M9 straps over its full 16 um pad. The budget is
+       split as 2.5% for the top and 0.5% for the partition.
+     - sign-off IR drop at both levels, run record of the first grid analysis
+   * - DR-3
+     - Line delay at sweep start. After a reset, a stagger change or a short
+       tail, beam b reads up to 16 + STAGGER[b] words that the sweep has not
+       written. They are unknown after power-up, or they expose the previous
+       sweep's columns a second time.
+     - high
+     - held
+     - The line-delay output of beam b is forced to zero for the first
+       16 + STAGGER[b] beats of each sweep.
+     - testbench run ``stagger``
+   * - DR-4
+     - Core reset alone in mid-sweep. The next start request is accepted at
+       once on reset values and takes the rasterizer's column 1,000 as column
+       0, which shifts all later sweeps.
+     - high
+     - held
+     - ``ENABLE`` bit, cleared by a core reset. While it is clear, start
+       requests are ignored and counted. The rasterizer restarts at a sweep
+       boundary before software sets ``ENABLE`` again.
+     - testbench run ``core_reset``
+   * - DR-5
+     - Tap rule in the bands. Bands of 10 um leave row segments under 14 um
+       beside a macro, which the tap command does not fill, so the 130 landing
+       and 321 egress registers break the 30 um tap distance.
+     - medium
+     - held
+     - Bands of 16 um. Taps in every row segment that holds cells, the pin
+       channels included.
+     - early sign-off check, placement check, floorplan rules script in CI
+   * - DR-6
+     - East channel capacity. A 10 um channel gives 273 tracks on M4 and M6
+       after the 0.25 adjustment, short of about 326 code, strobe, clock and
+       scan wires.
+     - medium
+     - held
+     - Plain channels of 12 um with no rows, cells or grid below M7, which
+       leaves about 770 tracks on M2, M4 and M6. Checked at global route.
+     - channel script in CI, overflow and congestion in the run record of
+       the first top-level route
+   * - DR-7
+     - Sweep settings in two registers. A start request between the two
+       writes takes the new fraction and length with the old ``DIRECTION``
+       and prints a sweep 16 lines out of place.
+     - medium
+     - held
+     - Settings are staged and committed as one set by the ``CTRL`` write,
+       and ``STATUS.PENDING`` shows whether a sweep has taken them.
+     - testbench run ``registers``
+   * - DR-8
+     - Sweeps of 2,048, 1,024 and 2,048 columns in one stripe. The third
+       reads columns 1,024 to 2,047 from rows last written by the first and
+       exposes those shares a second time.
+     - medium
+     - held
+     - The sequencer keeps the previous sweep's length, zero after a reset,
+       and columns at or beyond it read zero buffered shares.
+     - testbench run ``prev_len``
+   * - DR-9
+     - Writes above range. ``FRACTION`` 300 gives a negative second share,
+       and 456 is delivered for a pixel of 200. ``STAGGER`` 2,047 needs 2,063
+       beats of a 2,048-column SRAM.
+     - low
+     - held
+     - ``FRACTION`` is clamped to 256 and ``STAGGER`` to 2,000 when written,
+       and reads return the clamped value.
+     - testbench run ``registers``
+   * - DR-10
+     - Seam blending. A seam line gets its first pass from one group (group 2
+       with ``DIRECTION`` 0) and its second pass in the next sweep from
+       another (group 0). With one seam bit per sweep, either the second pass
+       is not blended (code 400 instead of 0 on line 0 at F = 128 and
+       p = 200) or interior lines of group 2 are blended.
+     - medium
+     - held
+     - One seam bit for each group (``SEAM[3:0]``), taken with the sweep
+       settings and driving that partition's ``grp_seam``. A lane's ramp
+       counts from its beam's column 0.
+     - testbench run ``seam``
+   * - DR-11
+     - SRAM simulation model. The kit's models OR each write into the old word
+       and give an unknown output when idle, so a correct design fails in RTL
+       and netlist simulation from the second sweep on.
+     - medium
+     - held
+     - The project's own model of both SRAMs stands in (a write overwrites, a
+       read returns the old word, the idle output is unknown). Read data is
+       taken only in the cycle after a read.
+     - every testbench run from the second sweep on, gate-level runs
+   * - DR-12
+     - SRAM input hold. Each SRAM input needs 50 ps of hold at each corner
+       (estimate). At about five buffers an input this is 3,000 cells a
+       partition and 5,500 at the top, missing from the cell figures and
+       crowding the pin channels.
+     - medium
+     - held
+     - Hold is met at the clock tree by a 50 ps offset on each SRAM's clock
+       branch, with the sign corrected by DR-13. Remaining hold buffers are
+       counted in the unit sizes.
+     - run records of the first clock tree at both levels, hold at FF in
+       sign-off, flat timing (the clock tree is not built yet)
+   * - DR-13
+     - SRAM clock delay sign. The fix of DR-12 fed each SRAM clock 50 ps after
+       its port registers. With the clock late, data launched at 0 ps must
+       stay until 100 ps, which doubles the hold shortfall instead of removing
+       it.
+     - high
+     - held
+     - Each SRAM clock pin is fed about 50 ps before its port registers from
+       an earlier tap on the tree. The 50 ps comes out of the setup slack of
+       the SRAM inputs, whose port registers stand beside the bank.
+     - run record of the first clock tree, hold at FF in sign-off, flat
+       timing (the clock tree is not built yet)
+   * - DR-14
+     - ``ENABLE`` cleared in mid-sweep. Holding ``rin_ready`` low while
+       ``ENABLE`` is clear stops a sweep part-way through its active phase
+       with ``BUSY`` high. It then waits without end, or resumes against a
+       rasterizer stream that software has restarted, and its remaining
+       columns, its tail and the pass buffer are left undefined.
+     - medium
+     - held
+     - ``ENABLE`` gates only the acceptance of start requests. A started
+       sweep runs to the end of its tail, and ``STATUS.BUSY`` shows it.
+       Software waits for ``BUSY`` to fall before it restarts the rasterizer.
+     - testbench run ``sweep_control``
+
+Checked and found sound
+=======================
+
+The following were worked through and showed no fault:
+
+* the ingress, egress and polygon margins of 299, 486 and 441 ps
+* the 7-cycle pipeline from each bank to each partition, and its freedom
+  from bank conflicts
+* the read-ahead ``rin_ready``
+* the splitter and gain arithmetic at their extremes
+* the crossbar rotation
+* the line-delay read and write phases over delays of 16 to 2,016 beats
+* the APB handshake under each reset alone and both together, with resets of
+  the 40 ns minimum
+* scan chains kept within one clock domain

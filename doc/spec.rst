@@ -1,0 +1,512 @@
+==================================
+Lacewing-BIF design specification
+==================================
+
+.. sectnum::
+
+Design
+======
+
+Lacewing-BIF is the beam intensity formatter of the laser mask writer's
+data-path chip. It takes the rasterizer's 8-bit gray pixels one scan column at
+a time, 16 new lines per column, and delivers 32 modulator codes of 10 bits
+per cycle to the beam driver, one for each beam of the writing head's brush.
+The brush steps half its height per facet of the polygon. Each line is
+therefore written twice, and each pixel is divided between the two passes. Throughput is
+32 codes per cycle from 16 new pixels per cycle.
+
+The design is one top level, ``bif_top``, and four placed copies of the
+hardened partition ``beam_group`` (``u_group0`` to ``u_group3``), each of
+which drives eight beams. It runs on one core clock of 941 ps (1.0625 GHz) in
+the ASAP7 PDK, and its registers are written over APB on an asynchronous
+100 MHz clock. The block contains about 116,000 placed cells and 40 SRAM
+macros, which are the kit's ``fakeram_256x128`` and ``fakeram_256x64``
+behind the project's wrappers.
+
+The ports, the registers and the arithmetic of each stage are given in
+Lacewing-BIF interface and register map. Figures that rest on the kit's
+abstract SRAM model (access and hold times, macro power) are estimates and
+are marked as such.
+
+Data flow
+=========
+
+Sweeps
+------
+
+A sweep writes one facet. It starts with an accepted start request
+(``pc_start``, with the facet index on ``pc_facet``) and has an active phase
+of ``COLUMNS`` beats, 2,048 at most, followed by a tail of ``TAIL`` beats.
+Each active beat is one column from the rasterizer. The sequencer makes the
+tail beats itself, with zero pixels, so that each beam's line delay empties.
+Each beat produces one code strobe a fixed number of cycles later, and the
+block does not stall its output.
+
+Top level
+---------
+
+The landing register at the west pins takes the beat. The pass splitter
+divides each of the 16 pixels by the sweep's fraction into a first-pass share,
+which goes on at once, and a second-pass share, which is kept for the next
+facet. The second-pass shares of column c are written to pass-buffer bank
+c mod 8 at row c div 8, after the same row has been read for the previous
+sweep's shares of column c. The eight banks of 256 words by 128 bits hold one
+sweep of 2,048 columns.
+
+The crossbar forms four groups of 64 bits, eight lines each, from the fresh
+and the buffered shares, and sends one group to each partition. The scan
+direction selects which pair of partitions takes the fresh groups. The line
+order inside a group does not change. Fresh and buffered shares of one column
+reach the four partition input registers on the same edge.
+
+The top also contains the APB bridge, the register block with the facet gain
+table, the sweep sequencer and the egress registers at the east pins.
+
+Beam-group partition
+--------------------
+
+Each beam's dose passes through a line-delay SRAM (256 words by 64 bits,
+eight beats to a word) and leaves 16 + ``STAGGER`` beats later, with
+``STAGGER`` up to 2,000 columns. The fixed 16 beats ensure that a word is
+written before it is read. The SRAM is single-port and takes one write and one
+read every eight beats, at different phases of the beat counter. For the first
+16 + ``STAGGER`` beats of a sweep the beam's line-delay output is forced to
+zero. A beam therefore cannot emit a word left from an earlier sweep, a reset
+or another stagger.
+
+The seam stage has ``SEAM_LANES`` lanes, a parameter from 4 to 8 with 8
+planned. A lane is programmed with the beam that it serves, a start weight and
+a signed step per column. It multiplies that beam's dose by a weight that
+ramps along the line and is clamped to the range 0 to 256, where 256 is
+unity. A seam line receives its two passes in two sweeps and from two groups.
+The sweep settings therefore carry one seam bit for each group (``SEAM[3:0]``),
+and a group's lanes act only in sweeps whose bit for that group is set. A
+lane's ramp counts from its beam's column 0, which reaches the lane
+16 + ``STAGGER`` beats after the sweep's first beat. The seam is up to
+``SEAM_LANES`` lines wide in each group.
+
+The gain stage multiplies each dose by the beam's combined gain, which is
+formed once per facet from the beam gain and the facet gain, and saturates the
+code at 1,023. Unit gains map a dose d to the code 4d.
+
+Pipeline and latency
+====================
+
+The landing register takes a beat on edge E-1, and the column's read address
+leaves the sequencer on the next edge, E0. The stages are registered as the
+following table shows, so that each bank and each partition sees a latency
+of 7 cycles from E0 to the partition input register.
+
+======  ==============================  ==============================  ============================
+Edge    Fresh path                      Buffered path                   Pass-buffer write
+======  ==============================  ==============================  ============================
+E-1     landing register at the west
+        pins
+E0      transport register at the       sequencer read-address
+        crossbar                        register
+E1      splitter stage 1                bank port register beside
+                                        bank c mod 8
+E2      splitter stage 2                SRAM samples the address,
+                                        access 218 ps (estimate)
+E3      fresh delay                     bank read register beside the   write register beside the
+                                        bank                            bank
+E4      fresh delay                     bank select register (8 to 1)   SRAM samples the write
+                                        in the crossbar
+E5      rotation register in the        rotation register in the
+        crossbar                        crossbar
+E6      launch register beside the      launch register beside the
+        partition's input edge          partition's input edge
+E7      partition input register        partition input register
+======  ==============================  ==============================  ============================
+
+A write of column c at E4 meets only the reads of columns c+1 and c+2, which
+lie in other banks, so the banks need no arbitration. The read of column c at
+E2 always comes before its write. Tail beats neither read nor write the pass
+buffer. Read data is taken only in the cycle after a read, because the output
+of an idle SRAM is undefined. The bank read register is the stage to remove
+if another stage must be split later.
+
+The sequencer keeps the previous sweep's length, which a core reset clears to
+zero. A column at or beyond that length reads zero buffered shares, so that a
+longer sweep does not pick up an older sweep's shares.
+
+``rin_ready`` is driven from a register in the west band, because the ingress
+budget leaves no time to reach the center. The sequencer decides it one cycle
+ahead and counts each cycle in which ``rin_ready`` was high as a possible beat
+until the landing register reports it. The active phase therefore takes no
+more than ``COLUMNS`` beats, and at full rate this costs no cycle.
+
+Units and sizes
+===============
+
+The units and their sizes are listed below. The sizes are estimates until the
+first synthesis. ``SEAM_LANES`` is then set to the value that comes nearest
+the partition's 25,000 cells. The seam width follows that choice, and the
+throughput does not.
+
+============  ============================  ================================================  ======
+Level         Unit                          Function                                          Cells
+============  ============================  ================================================  ======
+bif_top       APB bridge                    APB slave, request and acknowledge handshake         600
+                                            to the core domain
+bif_top       register block                control, staged sweep settings, status, facet      2,200
+                                            gain table (32 x 12 bits), partition
+                                            configuration bus
+bif_top       sequencer                     sweep state, column counter, tail, read and          600
+                                            write addresses, ``rin_ready``
+bif_top       ingress                       landing and transport registers                      400
+bif_top       pass splitter                 16 multipliers of 8 x 9 bits in two stages         5,500
+bif_top       pass buffer                   eight bank wrappers with port, write and read      2,800
+                                            registers
+bif_top       crossbar                      bank select, fresh delay, rotation, launch         2,900
+                                            registers
+bif_top       egress                        321 output registers at the east pins                700
+bif_top       reset and clock gates         synchronizers and gate wrappers                      300
+beam_group    input and configuration       input register, beam gains, staggers, seam         2,500
+                                            lanes, bus decode
+beam_group    line delay                    8 beams with write packing, two-word read          7,000
+                                            window, pointers, start blanking
+beam_group    seam blend                    8 lanes with beam select, ramp, 8 x 9 multiply     8,000
+beam_group    gain                          combined-gain former, 8 multipliers of             7,000
+                                            8 x 13 bits in two stages, saturation
+beam_group    output                        code and strobe registers at the pins                500
+============  ============================  ================================================  ======
+
+The top contains 16,000 cells and each partition 25,000, which makes 41,000
+unique and 116,000 placed cells. The beam gains, staggers and seam lanes are
+kept in the partition that uses them and are written over a configuration bus
+from the top's register block, which replaces about 1,600 static wires.
+
+Clocks, resets and modes
+========================
+
+Clocks and modes
+----------------
+
+The clocks and modes are listed below.
+
+========  ==========  ===========  ============  ================================
+Name      Kind        Func period  Shift period  Notes
+========  ==========  ===========  ============  ================================
+``clk``   core clock  941 ps       10 ns         setup uncertainty 30 ps, hold
+                                                 8 ps
+``pclk``  APB clock   10 ns        10 ns         asynchronous to ``clk``
+func      mode                                   ``scan_en`` low
+shift     mode                                   ``scan_en`` high, both clocks at
+                                                 10 ns and asynchronous
+========  ==========  ===========  ============  ================================
+
+Each crossing between ``clk`` and ``pclk`` is a single-bit handshake level
+taken through a two-stage synchronizer. Address and data are held for the
+whole handshake and are qualified by the synchronized request. The paths into
+the synchronizers, and those from the asynchronous reset pins, are bounded to
+one core cycle (941 ps) and have no hold check.
+
+Resets
+------
+
+All flops have synchronous resets, because no ASAP7 scan flop has an
+asynchronous one. ``rst_n`` and ``presetn`` are asynchronous inputs, each
+taken through a two-stage synchronizer in its own clock domain. A reset takes
+effect two cycles after its pin falls and ends two cycles after the pin
+rises. The partitions receive the synchronized core reset on their ``rst_n``
+pin and register it once more. Control state is reset, and datapath
+registers are not.
+
+The minimum length of each reset is 40 ns. This is four ``pclk`` cycles and 42
+core cycles, which covers the synchronizers on both sides and the APB
+handshake. The effect of each reset is given in Lacewing-BIF
+interface and register map, Resets.
+
+The APB crossing is a four-phase handshake with held address and data. After
+a reset each side waits until the other side's handshake level is idle
+before it acts on it, so that an access is not lost or done twice.
+
+Scan
+----
+
+Every flop is a scan flop, and every clock gate takes ``scan_en`` as its test
+enable. Chains stay within one clock domain. Each partition has two chains.
+The top joins its ``clk`` flops and the eight partition chains into eight
+balanced chains, and keeps its ``pclk`` flops on a ninth.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is square. Utilization is the standard-cell area over the core
+area less the macro area, and the outline is set for 54% at RTL freeze. The
+first outline is derived in the following table.
+
+=========================  ================  ==========================================
+Quantity                   Value             Derivation
+=========================  ================  ==========================================
+SRAM area                  5,618 um2         8 macros of 16.72 x 42 um
+Cell area                  2,750 um2         25,000 cells of about 0.11 um2 (estimate)
+Free area at 54%           5,093 um2         2,750 / 0.54
+Side                       103.5 um          square root of 5,618 + 5,093
+First outline              104 x 104 um      side rounded up
+Utilization at 104 um      52.9%             2,750 / (10,816 - 5,618)
+SRAM block                 86.9 x 84 um      two pairs of 16.72 + 10 + 16.72 um, two
+                                             rows of 42 um
+Logic strips               17.1 um west,     104 - 86.9 and 104 - 84
+                           20 um north
+=========================  ================  ==========================================
+
+The outline is derived again from the first synthesized and placed cell area
+and is fixed at RTL freeze.
+
+The eight SRAMs form one block in the south-east corner, in the native
+orientation. The block has two stacked rows, each of two mirrored pairs whose
+pins face a common 10 um pin channel. The pin channels hold the port and
+hold-repair cells of their SRAMs. The logic fills the L along the west edge,
+where the inputs arrive, and the north edge, where the codes leave near the
+west corner. Taps are placed in every row segment that holds cells, the pin
+channels included, within 30 um of each cell. The partition routes on M1 to
+M6 and brings VDD and VSS out as M6 straps.
+
+Top level
+---------
+
+The top is a 1.6:1 rectangle with a partition at each corner. Its size follows
+from the partition side, the channels and the bands, as the following table
+shows.
+
+=========================  ================  ==========================================
+Quantity                   Value             Derivation
+=========================  ================  ==========================================
+Die height                 220 um            104 + 12 + 104
+Die width                  352 um            16 + 104 + 112 + 104 + 16
+Aspect ratio               1.6               352 / 220
+Die area                   0.0774 mm2        352 x 220 um
+West and east bands        16 um             row segments long enough for taps
+Center column              112 um            two rows of four banks and the logic
+Bank row                   66.9 x 84 um      4 x 16.72 um by 84 um
+Middle band                52 um at most     220 - 2 x 84
+Channel width              12 um             no rows, cells or grid below M7
+Tracks per channel         about 770         12 um over the M2, M4 and M6 pitches
+                                             (36, 48 and 64 nm)
+=========================  ================  ==========================================
+
+The pass-buffer banks stand in the center column in two rows of four, north
+and south of a middle band that contains the splitter and the crossbar. The
+register block and the APB, polygon and clock pins are at the north end of the
+column, and the scan pins at its south end. The west band holds the landing
+registers and the east band holds the egress registers.
+
+The channels between the north and south partitions are plain, which leaves
+M2, M4 and M6 free for the east-west buses. The west channel carries the ingress to
+the center (130 wires), and the east channel carries the 321 code and strobe
+wires to the east band. Both are checked at global route before detailed
+routing.
+
+The instances are placed as listed below. Each copy's inputs face the center
+column, and its codes leave into the channel next to it.
+
+============  ========  ============  ===========
+Instance      Beams     Corner        Orientation
+============  ========  ============  ===========
+u_group0      0 to 7    south-west    MY
+u_group1      8 to 15   north-west    R180
+u_group2      16 to 23  south-east    R0
+u_group3      24 to 31  north-east    MX
+============  ========  ============  ===========
+
+The top routes signals on M1 to M7 and builds its grid on M7 to M9, with M8
+and M9 carrying the power.
+
+Power grid
+----------
+
+The static IR drop must stay within 3% per rail with all macros active.
+Because the drops of the two levels add, the budget is split as 2.5% for the
+top and 0.5% for the partition. The macro power is estimated in the following table.
+
+==================  =====  ========  =================
+Macro               Count  Each      Total
+==================  =====  ========  =================
+fakeram_256x64      32     3 mW      96 mW (estimate)
+fakeram_256x128     8      5 mW      40 mW (estimate)
+All macros          40               136 mW (estimate)
+==================  =====  ========  =================
+
+The 136 mW is 1.76 W/mm2 over the die (estimate). A single feed point per bump
+on the 50 um bump pitch would drop about 3% at the top alone. Each bump
+therefore feeds the M9 straps over its full 16 um pad, and the sign-off
+configuration lists the pads as the power sources.
+
+Clock tree
+==========
+
+The clock enters at the north edge and runs down the center column to the
+middle band. There it branches to the four partition clock pins, the two bank
+rows, the middle band and, through the two channels, the west and east bands.
+The top's flops are balanced to the partition's internal insertion delay,
+as the partition's timing view gives it.
+
+Each SRAM's clock pin is fed about 50 ps before its port registers, from an
+earlier tap on its clock branch, at both levels. Each SRAM input needs about
+50 ps of hold at each corner (estimate). With the SRAM clock 50 ps late, data
+launched at 0 ps would have to stay until 100 ps, which doubles the hold
+shortfall that buffers must fill. With the early tap the hold window closes
+near 0 ps, and the clock-to-output delay of the port registers covers it. The
+50 ps is taken from the setup slack of the SRAM inputs, which is large because
+the port registers stand beside their SRAM. The read data also leaves 50 ps
+earlier. This adds setup slack at the read register and removes 50 ps of its
+hold margin, which the 218 ps access (estimate) covers. Hold buffers that remain are counted
+in the unit sizes of section 4.
+
+Timing budgets
+==============
+
+Ports
+-----
+
+The core cycle is 941 ps with 30 ps of setup uncertainty. Port budgets count
+from the mean clock arrival at the port registers. The time left inside the
+block at each interface is derived in the following table as the cycle less
+the budget and the uncertainty.
+
+==================================  =====  ==========  =======  ========================================
+Interface                           Edge   Budget      Inside   Consequence
+==================================  =====  ==========  =======  ========================================
+``rin_data``, ``rin_valid``         west   612 ps in   299 ps   landing registers within about 30 um of
+                                                                the west pins
+``rin_ready``                       west   612 ps out  299 ps   driven from a register in the west band
+``mod_code``, ``mod_strobe``        east   425 ps out  486 ps   egress registers within about 60 um of
+                                                                the east pins
+``pc_facet``, ``pc_start``          north  470 ps in   441 ps   registered before any logic
+``apb_*``                           north  4 ns        5.97 ns  40% of the 10 ns ``pclk``
+``scan_*`` in shift                 south  4 ns        5.97 ns  40% of the 10 ns shift clock
+==================================  =====  ==========  =======  ========================================
+
+Partition
+---------
+
+The partition has registers at its pins on both sides. One set of port
+budgets serves all four placements, and the flat timing of each placement
+confirms it. The budgets are listed below.
+
+=============  =======  ==================  ==================================================
+Budget         Value    Left in partition   Path covered at the top
+=============  =======  ==================  ==================================================
+Input delay    450 ps   461 ps              launch register beside the partition's input edge
+                                            to the partition's input pins
+Output delay   600 ps   311 ps              code pins to the egress registers, longest about
+                                            400 um from a west partition to the east band
+=============  =======  ==================  ==================================================
+
+No stage of the pipeline in section 3 carries more than about 250 um of wire.
+The read of the farthest bank has a full cycle from E2 to the bank read
+register beside it, and the crossing to the farthest partition is spread over
+E3 to E7.
+
+SRAM timing
+-----------
+
+The SRAM macros have a single typical timing view. Their arcs therefore take a
+10% derate instead of the 5% on cells and nets, and each SRAM timing figure
+is an estimate.
+
+Threshold voltage
+-----------------
+
+Synthesis uses LVT and SLVT cells, with LVT first. The splitter and gain
+multipliers are split over two stages, so that SLVT cells stay within 32% of
+each level's cells.
+
+Sweep control
+=============
+
+The per-sweep settings are the fraction, ``DIRECTION``, ``SEAM``, ``FIRST``,
+``FLUSH``, the active length and the tail length. They span two registers, so
+they are staged and committed as one set by a write of ``CTRL``, which
+software makes last. The next accepted start request takes the committed set,
+and ``STATUS.PENDING`` shows whether one has taken it.
+
+With ``FIRST`` set the buffered shares read as zero, because the pass buffer
+still holds another stripe. A ``FLUSH`` sweep takes no beats from the
+rasterizer. Its active columns carry zero fresh shares, so that the last lines
+of a stripe receive their second pass.
+
+A start request is accepted when ``ENABLE`` is set, no sweep is running, and
+at least 32 cycles have passed since the previous accepted request. The 32
+cycles give each partition's combined-gain former the time to form its eight
+gains for the new facet. At facet start the top sends the facet's gain on
+``fct_gain`` with ``fct_load``, at least eight cycles before the sweep's first
+beat reaches the partition. The partition forms its combined gains into a
+second register set. A beam changes to the new set when the sweep's first beat
+reaches its gain stage, and beats still in flight keep the old gain.
+
+``ENABLE`` gates only the acceptance of start requests. A sweep that has
+started runs to the end of its tail, and ``STATUS.BUSY`` stays high until its
+last tail beat has been made. To stop the writer, software clears ``ENABLE``
+and waits for ``BUSY`` to fall before it restarts the rasterizer. A running
+sweep is not halted, because that would leave the rasterizer stream and the
+pass buffer in mid-sweep.
+
+Staggers and seam lanes can be written at any time and act from the next
+sweep. Beam gains and the facet gain table can be written at any time and act
+from the next accepted start request. The rule for a write close to a start
+request is given in Lacewing-BIF interface and register map, Partition
+registers.
+
+Special cases
+=============
+
+The special cases and their outcome are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Start request during a sweep or its tail, with ``ENABLE`` clear, or
+       within 32 cycles of the last accepted one
+     - ignored and counted in ``START_IGNORED``
+   * - Active cycle with ``rin_ready`` high and ``rin_valid`` low
+     - counted in ``UNDERRUN``, the stream pauses and the strobes show a gap
+   * - ``TAIL`` below 16 + the largest stagger
+     - the late beams lose their last columns, because the next sweep's start
+       blanking drops them, and the block does not hang
+   * - Sweep longer than the previous one
+     - columns at or beyond the previous length read zero buffered shares
+   * - Write above a field's range
+     - clamped when written (``FRACTION`` to 256, ``STAGGER`` to 2,000,
+       ``COLUMNS`` into 1 to 2,048, ``LANE_START`` to 256), and reads return the
+       clamped value
+   * - Core reset
+     - the sweep is abandoned, ``ENABLE`` is cleared and the previous length
+       becomes zero. The rasterizer and polygon controller restart at a sweep
+       boundary before software sets ``ENABLE`` again.
+   * - APB access during a core reset
+     - ends with ``apb_pslverr`` and has no effect
+   * - Register-port reset alone
+     - the core, its registers and a running sweep carry on
+
+Targets
+=======
+
+The design is signed off against the targets below, which are the
+specification's.
+
+==============================  ==========================================================
+Target                          Value
+==============================  ==========================================================
+Setup                           no negative slack at SS (0.63 V, 100 C), 941 ps, 5% OCV,
+                                30 ps uncertainty
+Hold                            no negative slack at SS and FF, 8 ps uncertainty
+Throughput                      32 codes per cycle in sustained full-rate sweeps
+Pass-buffer latency             7 cycles or fewer from every bank to every partition,
+                                shown in simulation
+SLVT share                      32% of cells or less at each level
+Partition utilization           54% at RTL freeze
+Channels between partitions     plain, 12 um wide or less
+Static IR drop                  3% per rail with all macros active, 2.5% top and 0.5%
+                                partition
+Port budgets                    one set for the partition in all four placements, with
+                                flat timing across both levels and extracted parasitics
+==============================  ==========================================================

@@ -1,0 +1,268 @@
+=================================
+Lacewing-BIF verification plan
+=================================
+
+.. sectnum::
+
+Approach
+========
+
+Lacewing-BIF is verified against Lacewing-BIF interface and register map,
+which defines what is seen at the ports and registers, and against the targets
+in Lacewing-BIF design specification, Targets. The specification and a
+reference model come before the RTL. The self-checking testbench is written
+from the documents without the RTL source, so that it does not share the
+RTL's reading of them.
+
+This document is the plan. Results are kept in the run records and are not
+repeated here. A check or script that cannot run, because of a missing file, a
+crash or a time-out, counts as failed.
+
+Reference model
+===============
+
+The reference model is written in Python with the standard library only. It
+works at beat level, without cycles, and is bit-exact to the interface
+document. Its input is a sequence of register writes, start requests (with the
+facet and with or without ``ENABLE``) and the pixel columns of each sweep. Its
+output is the 32 codes of each beat of each sweep, and the register, status
+and counter values that software would read between sweeps.
+
+The model covers the splitter, the pass buffer with ``FIRST`` and the
+previous-length rule, the crossbar rotation, the line delay with start
+blanking, the seam lanes per group, the combined gain and the code, the staged
+sweep settings, register clamping, the counters, the core reset and flush
+sweeps. Its tests compare it with values worked by hand from the formulas, at
+the extremes of the arithmetic and for the cases DR-7, DR-8 and DR-9. A
+self-test runs a short built-in scenario and prints a checksum of all codes,
+which a simulation's codes can be compared with.
+
+Testbench
+=========
+
+The top-level testbench ``bif_tb`` instantiates ``bif_top`` as ``dut``. It
+drives the rasterizer, the polygon controller and the APB, and keeps a
+scoreboard of its own, written from the interface document. The partitions
+are tested where they stand, through the top's ports.
+
+The testbench checks the following in each run:
+
+* each strobe's 320 code bits against the scoreboard, in order, and the
+  number of strobes
+* that ``mod_code`` holds while ``mod_strobe`` is low
+* that ``rin_ready`` is low outside an active phase and during a core reset,
+  and that no sweep takes more than ``COLUMNS`` beats
+* the APB responses (``apb_pready``, ``apb_pslverr`` and read data), ``STATUS``
+  and the counters
+* that the latency from an accepted beat to its strobe is the same for all
+  beats of a run
+* that no control output (``rin_ready``, ``mod_strobe``, ``apb_pready``,
+  ``apb_pslverr``) is unknown once reset has acted
+
+``clk`` takes its period from the ``+period_ns`` argument (0.941). ``pclk``
+runs at 10 ns with a phase offset that differs between runs, because the two
+clocks are asynchronous. A watchdog ends a hung run. The testbench does not
+override parameters, reach inside ``dut``, use DPI or write files, and it
+stays clean in Verilator and in the four-state simulator.
+
+Each run is one entry of plusargs, and its last line is ``BENCH PASS`` or
+``BENCH FAIL``. The twelve runs together take under 40 s in Verilator. The
+runs are listed below with the review cases that they cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 64 18
+
+   * - Run
+     - Checks
+     - Review cases
+   * - ``+test=workload``
+     - Sustained full-rate sweeps of 2,048 columns, a ``FIRST`` sweep and
+       then normal ones. Prints ``FIGURE codes_per_cycle``, which is 32 times
+       the strobes over the cycles from the first to the last strobe of a
+       sweep's active columns, inclusive, and must reach 32. Its activity
+       gives the power figures.
+     - DR-11
+   * - ``+test=direction``
+     - Both ``DIRECTION`` values, ``FIRST`` and ``FLUSH`` sweeps, buffered
+       shares carried across sweeps, crossbar rotation.
+     - DR-11
+   * - ``+test=stagger``
+     - ``STAGGER`` 0 and 2,000 on the first sweep after reset, stagger raised
+       between sweeps, a tail shorter than 16 + the largest stagger.
+     - DR-3
+   * - ``+test=seam``
+     - Seam lanes and per-group ``SEAM`` bits. A stripe start and a stripe end
+       in each direction, with both passes of the seam lines checked. Lane
+       priority, ramp clamps at 0 and 256.
+     - DR-10
+   * - ``+test=gain``
+     - Beam gains, the facet gain table, code saturation at 1,023, and gains
+       changed between facets while beats of the old facet are in flight.
+     - none
+   * - ``+test=sweep_control``
+     - Underrun pauses. Start requests during a sweep and its tail, ignored
+       and counted. ``ENABLE`` cleared in mid-sweep, where the sweep runs to
+       the end of its tail and ``BUSY`` falls after it. The 32-cycle minimum
+       between accepted starts.
+     - DR-14
+   * - ``+test=registers``
+     - Reset values and read and write of every register. Clamping on write
+       and in the stream. Staged settings committed by the ``CTRL`` write,
+       with a start request between the two setting writes and after the
+       commit. ``PENDING``, and a counter clear against a count.
+     - DR-7, DR-9
+   * - ``+test=prev_len``
+     - Sweeps of 2,048, 1,024 and 2,048 columns in one stripe.
+     - DR-8
+   * - ``+test=core_reset``
+     - Core reset alone in mid-sweep, with start requests before and after
+       ``ENABLE`` is set again. An APB access during the core reset ends with
+       ``apb_pslverr`` and no effect. An access in the first cycle after the
+       reset ends.
+     - DR-4
+   * - ``+test=apb_reset``
+     - Register-port reset alone in mid-traffic while the core and the sweep
+       carry on. An access held during the reset, and one in the first cycle
+       after it ends.
+     - none
+   * - ``+test=reset_min``
+     - Each reset at its 40 ns minimum, alone and both together, applied at
+       every cycle of an APB transfer from a random start state, with an
+       access right after.
+     - none
+   * - ``+test=random +seed=1``
+     - Random settings, gains, staggers, lanes and underrun pauses over
+       several short sweeps.
+     - none
+
+Each run after the first sweep reads words that the SRAM model has
+overwritten and therefore also covers DR-11. The same runs are repeated on the
+synthesized and the final netlists, from three random start states and from
+all ones.
+
+Sign-off checks
+===============
+
+The sign-off command is configured for ``beam_group`` and for ``bif_top`` in
+the modes func and shift, and the partition is signed off first. Both levels
+name the project's SRAM model as the macros' simulation model. The checks are
+grouped below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 16 18
+
+   * - Group
+     - Checks
+     - Level
+     - Review cases
+   * - function
+     - testbench on the RTL, coverage, mutants, and the testbench on the
+       synthesized and final netlists
+     - both, through the top's testbench
+     - DR-3, DR-4, DR-7 to DR-11, DR-14
+   * - logic
+     - cell count against the planned figure, equivalence of the final
+       netlist with the synthesized one and with the RTL, netlist structure,
+       clock-domain crossings
+     - both
+     - none
+   * - layout
+     - legal placement and taps, macros, supply grid, routing, antennas,
+       power on the workload, static IR drop
+     - both
+     - DR-2, DR-5
+   * - decks
+     - DRC and LVS of the GDS
+     - both
+     - none
+   * - timing
+     - setup and hold in both modes at the slow and fast corners with
+       extracted parasitics and 5% OCV, clock tree and skew at port
+       registers, slew, capacitance and fanout, constraints and exceptions
+     - both
+     - DR-12, DR-13
+   * - project
+     - locked limits, a passing run of the partition before the top, the
+       ``codes_per_cycle`` goal, the run record
+     - both
+     - none
+
+The command does not time across the two levels or compare their budgets.
+Those are left to the project's scripts.
+
+Project scripts
+===============
+
+The project's scripts measure what the sign-off command does not. They are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 14 16
+
+   * - Script
+     - Measures
+     - Limit
+     - Review cases
+   * - scan shift simulation
+     - A pattern shifted through each of the nine top-level chains, which
+       pass through the partition chains, on the final netlist in shift mode.
+       The pattern must leave ``scan_out`` after the chain's length.
+     - all chains
+     - none
+   * - four-state reset simulation
+     - A short simulation in the four-state simulator from an unknown start.
+       No control output may be unknown after each reset has acted.
+     - no unknown
+     - none
+   * - flat timing
+     - Both levels' final netlists, each with its extracted parasitics,
+       timed flat in both modes at the slow and fast corners. Each of the
+       four placements is reported separately at the partition boundary and
+       at the SRAM pins.
+     - no negative slack
+     - DR-12, DR-13
+   * - pass-buffer latency
+     - Cycles from the sequencer's read-address register (E0) to each
+       partition's input register (E7), for each of the 8 banks and 4
+       partitions, written as the hand-off latency table.
+     - 7 cycles each
+     - none
+   * - SLVT share
+     - SLVT cells over all cells in each level's final netlist.
+     - 32%
+     - none
+   * - utilization and channels
+     - Partition utilization on the placed design, and the width and
+       content of the channels between partitions.
+     - 54%, 12 um
+     - DR-1, DR-6
+   * - floorplan rules
+     - Keep-outs, pin sides, the SRAM block and macro orientation, partition
+       orientations, tap distance, scan chains and routing layers, held to
+       the placed design and the flow's settings.
+     - as specified
+     - DR-1, DR-5, DR-6
+
+Continuous integration
+======================
+
+Each landing runs the checks below, which aim at 20 minutes in total:
+
+* the sign-off command with the checks lock, design and bench, adding
+  mutants from the first landing whose testbench passes and coverage from RTL
+  freeze
+* the partition's flow through global placement, which fails on an
+  unconstrained endpoint, a constraint that matches nothing, an illegal macro
+  or an unconnected supply
+* equivalence of that flow's last netlist with the RTL
+* the command's early check on each level, on its placed layout or else its
+  synthesized netlist
+* the floorplan rules script
+
+The full sign-off runs outside CI. It rebuilds each level from a clean
+checkout to GDS and runs the command and the project's scripts. The design is
+signed off when one such run passes at every level and all the scripts pass.
+Until then each miss is listed in the pending list with its figure.

@@ -1,0 +1,47 @@
+# ==============================================================================
+# beam_group.toml  sign-off configuration of the beam-group partition
+# ==============================================================================
+
+include = "signoff/beam_group.limits.toml"
+design  = "designs/beam_group.json"
+
+[files]
+synth = "build/beam_group/synth/beam_group.v"
+def   = "build/beam_group/final.def"
+gds   = "build/beam_group/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/beam_group_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/beam_group_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Line-delay SRAM, simulated by the project's own model
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v", "tb/models/sram_model.v"]
+
+# Pass-buffer bank of the top, needed by the bench that tests the partition
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v", "tb/models/sram_model.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after placement"
