@@ -72,8 +72,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/beam_group_func.sdc",
-      "constraints/beam_group_shift.sdc"
+      "constraints/beam_group_func.sdc"
     ]
   },
   "goal": {

@@ -84,8 +84,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/bif_top_func.sdc",
-      "constraints/bif_top_shift.sdc"
+      "constraints/bif_top_func.sdc"
     ]
   },
   "goal": {

@@ -23,6 +23,28 @@ name = "shift"
 sdc  = ["constraints/beam_group_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets, one set for all four placements
+# ------------------------------------------------------------------------------
+
+# Inputs come from launch registers at the top, outputs go to the egress band
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.600]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# Scan ports at 40% of the 100 MHz shift clock
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 

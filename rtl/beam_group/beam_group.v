@@ -31,13 +31,25 @@ module beam_group #(
     assign scan_out = 2'b00;
 
     // ========================================================================
-    // Reset
+    // Resets
     // ========================================================================
 
-    reg reset;
+    // Each unit takes its own copy of the core reset, so that no single net
+    // reaches every control register of the partition.
+    reg       config_reset;
+    reg       control_reset;
+    reg [7:0] delay_reset;
+    reg       seam_reset;
+    reg       gain_reset;
+    reg       output_reset;
 
     always @(posedge clk) begin
-        reset <= ~rst_n;
+        config_reset  <= ~rst_n;
+        control_reset <= ~rst_n;
+        delay_reset   <= {8{~rst_n}};
+        seam_reset    <= ~rst_n;
+        gain_reset    <= ~rst_n;
+        output_reset  <= ~rst_n;
     end
 
     // ========================================================================
@@ -61,7 +73,7 @@ module beam_group #(
         .SEAM_LANES (SEAM_LANES)
     ) u_input_config (
         .clk          (clk),
-        .reset        (reset),
+        .reset        (config_reset),
         .scan_en      (scan_en),
         .grp_data     (grp_data),
         .grp_valid    (grp_valid),
@@ -93,6 +105,7 @@ module beam_group #(
     // ========================================================================
 
     wire [10:0] beat_index;
+    wire [10:0] running_index;
     wire        window_valid;
     wire        window_first;
     wire        window_seam;
@@ -104,21 +117,22 @@ module beam_group #(
     wire        sum_valid;
 
     beat_control u_beat_control (
-        .clk          (clk),
-        .reset        (reset),
-        .beat_valid   (beat_valid),
-        .beat_first   (beat_first),
-        .beat_seam    (beat_seam),
-        .beat_index   (beat_index),
-        .window_valid (window_valid),
-        .window_first (window_first),
-        .window_seam  (window_seam),
-        .ramp_valid   (ramp_valid),
-        .blend_valid  (blend_valid),
-        .choose_valid (choose_valid),
-        .choose_first (choose_first),
-        .gain_valid   (gain_valid),
-        .sum_valid    (sum_valid)
+        .clk           (clk),
+        .reset         (control_reset),
+        .beat_valid    (beat_valid),
+        .beat_first    (beat_first),
+        .beat_seam     (beat_seam),
+        .beat_index    (beat_index),
+        .running_index (running_index),
+        .window_valid  (window_valid),
+        .window_first  (window_first),
+        .window_seam   (window_seam),
+        .ramp_valid    (ramp_valid),
+        .blend_valid   (blend_valid),
+        .choose_valid  (choose_valid),
+        .choose_first  (choose_first),
+        .gain_valid    (gain_valid),
+        .sum_valid     (sum_valid)
     );
 
     // ========================================================================
@@ -132,17 +146,18 @@ module beam_group #(
     generate
         for (beam = 0; beam < 8; beam = beam + 1) begin : g_delay
             line_delay u_line_delay (
-                .clk          (clk),
-                .reset        (reset),
-                .scan_en      (scan_en),
-                .stagger      (staggers[11*beam+10:11*beam]),
-                .beat_valid   (beat_valid),
-                .beat_first   (beat_first),
-                .beat_index   (beat_index),
-                .dose         (beat_data[8*beam+7:8*beam]),
-                .window_valid (window_valid),
-                .delayed      (delayed_doses[8*beam+7:8*beam]),
-                .ramp_start   (ramp_starts[beam])
+                .clk           (clk),
+                .reset         (delay_reset[beam]),
+                .scan_en       (scan_en),
+                .stagger       (staggers[11*beam+10:11*beam]),
+                .beat_valid    (beat_valid),
+                .beat_first    (beat_first),
+                .beat_index    (beat_index),
+                .running_index (running_index),
+                .dose          (beat_data[8*beam+7:8*beam]),
+                .window_valid  (window_valid),
+                .delayed       (delayed_doses[8*beam+7:8*beam]),
+                .ramp_start    (ramp_starts[beam])
             );
         end
     endgenerate
@@ -157,7 +172,7 @@ module beam_group #(
         .SEAM_LANES (SEAM_LANES)
     ) u_seam_blend (
         .clk           (clk),
-        .reset         (reset),
+        .reset         (seam_reset),
         .scan_en       (scan_en),
         .window_valid  (window_valid),
         .window_first  (window_first),
@@ -183,7 +198,7 @@ module beam_group #(
 
     gain_former u_gain_former (
         .clk          (clk),
-        .reset        (reset),
+        .reset        (gain_reset),
         .scan_en      (scan_en),
         .beam_gains   (beam_gains),
         .facet_gain   (facet_gain),
@@ -212,7 +227,7 @@ module beam_group #(
 
     output_register u_output_register (
         .clk         (clk),
-        .reset       (reset),
+        .reset       (output_reset),
         .scan_en     (scan_en),
         .sum_valid   (sum_valid),
         .codes       (codes),

@@ -9,6 +9,7 @@ module beat_control (
     input  wire        beat_first,
     input  wire        beat_seam,
     output wire [10:0] beat_index,
+    output wire [10:0] running_index,
     output reg         window_valid,
     output reg         window_first,
     output reg         window_seam,
@@ -27,6 +28,7 @@ module beat_control (
     reg [10:0] next_index;
 
     assign beat_index = beat_first ? 11'd0 : next_index;
+    assign running_index = next_index;
 
     always @(posedge clk) begin
         if (reset) begin

@@ -16,9 +16,10 @@ module gain_multiply (
     // ========================================================================
 
     // The 8 x 13 multiply is split at gain bit 7 and summed in the next
-    // stage, so that it fits the cycle in LVT cells.
+    // stage, so that it fits the cycle in LVT cells. Product bits 6..0 never
+    // reach the code.
     wire        partial_clk;
-    reg [14:0]  low_product;
+    reg [7:0]   low_product;
     reg [13:0]  high_product;
 
     clock_gate u_partial_gate (
@@ -28,8 +29,12 @@ module gain_multiply (
         .gated_clk   (partial_clk)
     );
 
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [14:0] low_full = {7'd0, dose} * {8'd0, gain[6:0]};
+    /* verilator lint_on UNUSEDSIGNAL */
+
     always @(posedge partial_clk) begin
-        low_product  <= {7'd0, dose} * {8'd0, gain[6:0]};
+        low_product  <= low_full[14:7];
         high_product <= {6'd0, dose} * {8'd0, gain[12:7]};
     end
 
@@ -37,10 +42,13 @@ module gain_multiply (
     // Sum, round and saturate
     // ========================================================================
 
+    // Carry select at bit 15 of the total keeps the ripple short
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [20:0] total = {6'd0, low_product} + {high_product, 7'd0} + 21'd256;
+    wire [8:0]  middle_sum = {1'b0, low_product} + {1'b0, high_product[7:0]} + 9'd2;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [5:0]  upper_plus = high_product[13:8] + 6'd1;
+    wire [5:0]  upper_sum = middle_sum[8] ? upper_plus : high_product[13:8];
 
-    assign code = (total[20:19] != 2'd0) ? 10'd1023 : total[18:9];
+    assign code = (upper_sum[5:4] != 2'd0) ? 10'd1023 : {upper_sum[3:0], middle_sum[7:2]};
 
 endmodule

@@ -220,27 +220,49 @@ module input_config #(
     // Read data
     // ========================================================================
 
-    // Lane l sits at words 16 + 4l, so bit 5 and bits 3..2 give l
-    wire [2:0] read_beam = config_address[2:0];
-    wire [2:0] read_lane = {config_address[5], config_address[3:2]};
-    wire       lane_word = (config_address[7:4] == 4'd1) || (config_address[7:4] == 4'd2);
+    // The word select is decoded as the address is registered, so that the
+    // read mux fits the one cycle before cfg_rdata.
+    reg [7:0] read_beam;
+    reg [7:0] read_lane;
+    reg       read_gain;
+    reg       read_stagger;
+    reg       read_select;
+    reg       read_start;
+    reg       read_step;
+
+    wire lane_address = (cfg_addr[7:6] == 2'd0) & (cfg_addr[5] ^ cfg_addr[4]);
+
+    always @(posedge clk) begin
+        read_beam    <= 8'd1 << cfg_addr[2:0];
+        read_lane    <= 8'd1 << {cfg_addr[5], cfg_addr[3:2]};
+        read_gain    <= (cfg_addr[7:3] == 5'd0);
+        read_stagger <= (cfg_addr[7:3] == 5'd1);
+        read_select  <= lane_address & (cfg_addr[1:0] == 2'd0);
+        read_start   <= lane_address & (cfg_addr[1:0] == 2'd1);
+        read_step    <= lane_address & (cfg_addr[1:0] == 2'd2);
+    end
+
     reg [15:0] read_value;
+    integer    index;
 
     always @(*) begin
         read_value = 16'd0;
-        if (config_address[7:4] == 4'd0) begin
-            if (config_address[3]) begin
-                read_value = {5'd0, staggers[11*read_beam +: 11]};
-            end else begin
-                read_value = {4'd0, beam_gains[12*read_beam +: 12]};
+        for (index = 0; index < 8; index = index + 1) begin
+            if (read_gain && read_beam[index]) begin
+                read_value = read_value | {4'd0, beam_gains[12*index +: 12]};
             end
-        end else if (lane_word) begin
-            case (config_address[1:0])
-                2'd0:    read_value = {7'd0, all_enables[read_lane], 5'd0, all_beams[3*read_lane +: 3]};
-                2'd1:    read_value = {7'd0, all_starts[9*read_lane +: 9]};
-                2'd2:    read_value = all_steps[16*read_lane +: 16];
-                default: read_value = 16'd0;
-            endcase
+            if (read_stagger && read_beam[index]) begin
+                read_value = read_value | {5'd0, staggers[11*index +: 11]};
+            end
+            if (read_select && read_lane[index]) begin
+                read_value = read_value | {7'd0, all_enables[index], 5'd0, all_beams[3*index +: 3]};
+            end
+            if (read_start && read_lane[index]) begin
+                read_value = read_value | {7'd0, all_starts[9*index +: 9]};
+            end
+            if (read_step && read_lane[index]) begin
+                read_value = read_value | all_steps[16*index +: 16];
+            end
         end
     end
 

@@ -10,6 +10,7 @@ module line_delay (
     input  wire        beat_valid,
     input  wire        beat_first,
     input  wire [10:0] beat_index,
+    input  wire [10:0] running_index,
     input  wire [7:0]  dose,
     input  wire        window_valid,
     output reg  [7:0]  delayed,
@@ -21,7 +22,6 @@ module line_delay (
     localparam [2:0] READ_PHASE = 3'd4;
 
     wire [2:0] phase = beat_index[2:0];
-    wire [7:0] block = beat_index[10:3];
     wire       block_start = beat_valid & (phase == 3'd0);
     wire       read_beat = beat_valid & (phase == READ_PHASE);
     wire       sweep_take = beat_valid & beat_first;
@@ -123,9 +123,15 @@ module line_delay (
         end
     end
 
-    // Write the finished word of the previous block, read ahead for the next
+    // Write the finished word of the previous block, read ahead for the next.
+    // The sweep's first beat is index 0 and writes word 255, so beat_first
+    // only steers the last mux and stays out of the adder.
+    wire [7:0] running_block = running_index[10:3];
+    wire       running_start = beat_valid & (running_index[2:0] == 3'd0);
+    wire [7:0] running_address = running_block + (running_start ? 8'hFF : read_offset);
+
     always @(posedge clk) begin
-        ram_address <= block + (block_start ? 8'hFF : read_offset);
+        ram_address <= beat_first ? 8'hFF : running_address;
     end
 
     sram_256x64 u_ram (

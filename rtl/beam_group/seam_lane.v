@@ -26,7 +26,6 @@ module seam_lane (
     // ========================================================================
 
     wire       sweep_clk;
-    reg [8:0]  start;
     reg [15:0] step;
 
     clock_gate u_sweep_gate (
@@ -40,12 +39,10 @@ module seam_lane (
         if (reset) begin
             active <= 1'b0;
             beam   <= 3'd0;
-            start  <= 9'd0;
             step   <= 16'd0;
         end else begin
             active <= setting_enable & seam;
             beam   <= setting_beam;
-            start  <= setting_start;
             step   <= setting_step;
         end
     end
@@ -57,33 +54,41 @@ module seam_lane (
     wire [7:0] dose = doses[8*beam +: 8];
     wire       begin_ramp = ramp_starts[beam];
 
-    // Both sums are formed and the ramp start picks one, to keep the beam
-    // select out of the adder path
-    reg [16:0]  accumulator;
-    wire [17:0] step_extended = {{2{step[15]}}, step};
-    wire [17:0] running_sum = {1'b0, accumulator} + step_extended;
-    wire [17:0] first_sum = {1'b0, start, 8'd0} + step_extended;
-    wire [17:0] sum = begin_ramp ? first_sum : running_sum;
-    wire        below = sum[17];
-    wire        above = sum[16] & (sum[15:0] != 16'd0);
-    wire [8:0]  weight = begin_ramp ? start : accumulator[16:8];
-    wire        accumulator_clk;
+    // The ramp is START * 256 + k * STEP, held once it leaves 0..65,536, and
+    // the weight is clamped as it is read. A ramp only moves away from its
+    // start, so this equals clamping at every step, and the clamp stays out
+    // of the adder loop. The ramp is loaded as the sweep is taken and the
+    // ramp start only enables the steps.
+    reg         ramping;
+    reg [17:0]  ramp;
+    wire [17:0] ramp_sum = ramp + {{2{step[15]}}, step};
+    wire        held = ramp[17] | (ramp[16] & ~step[15]);
+    wire [8:0]  weight = ramp[17] ? 9'd0 : (ramp[16] ? 9'h100 : {1'b0, ramp[15:8]});
+    wire        stepping = ramp_valid & (begin_ramp | ramping) & ~held;
+    wire        ramp_clk;
 
-    clock_gate u_accumulator_gate (
+    always @(posedge clk) begin
+        if (reset || take) begin
+            ramping <= 1'b0;
+        end else if (ramp_valid && begin_ramp) begin
+            ramping <= 1'b1;
+        end
+    end
+
+    clock_gate u_ramp_gate (
         .clk         (clk),
-        .enable      (ramp_valid | reset),
+        .enable      (take | stepping | reset),
         .test_enable (scan_en),
-        .gated_clk   (accumulator_clk)
+        .gated_clk   (ramp_clk)
     );
 
-    // Reset only keeps the ramp defined before the beam's first open beat
-    always @(posedge accumulator_clk) begin
-        if (reset || below) begin
-            accumulator <= 17'd0;
-        end else if (above) begin
-            accumulator <= 17'h10000;
+    always @(posedge ramp_clk) begin
+        if (reset) begin
+            ramp <= 18'd0;
+        end else if (take) begin
+            ramp <= {1'b0, setting_start, 8'd0};
         end else begin
-            accumulator <= sum[16:0];
+            ramp <= ramp_sum;
         end
     end
 
