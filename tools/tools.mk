@@ -1,0 +1,57 @@
+# ============================================================================
+# tools.mk  team tool commands, synthesis and equivalence rules
+# ============================================================================
+
+THREADS ?= 4
+
+# ============================================================================
+# Commands
+# ============================================================================
+
+SYNTH   = gatesyn
+PNR     = laypnr -threads $(THREADS) -no_splash -exit
+SIM     = poppy sim --threads $(THREADS)
+EQCHECK = tools/eqcheck/run.sh
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+RTL_COMMON     = $(wildcard rtl/common/*.v)
+RTL_BEAM_GROUP = $(wildcard rtl/beam_group/*.v)
+RTL_TOP        = $(wildcard rtl/top/*.v)
+
+# Timing view of the placed partition, read by the top's synthesis when set
+PARTITION_LIB ?=
+
+# $(call synthesize,LEVEL,PARTITION_LIB)
+define synthesize
+	@mkdir -p $(@D)
+	@echo "synthesis of $(1)"
+	@start=$$(date +%s); \
+	$(SYNTH) tools/synth.tcl $(1) $(@D) $(THREADS) "$(2)" > $(@D)/synth.log 2>&1; \
+	status=$$?; \
+	echo "wall $$(( $$(date +%s) - start )) s" >> $(@D)/synth.log; \
+	grep -E "ERROR|Error|FLOW-040|Vt share|^wall" $(@D)/synth.log; \
+	exit $$status
+endef
+
+build/beam_group/synth/beam_group.v: tools/synth.tcl constraints/beam_group_func.sdc $(RTL_COMMON) $(RTL_BEAM_GROUP)
+	$(call synthesize,beam_group,)
+
+build/bif_top/synth/bif_top.v: tools/synth.tcl constraints/bif_top_func.sdc $(RTL_COMMON) $(RTL_TOP) rtl/beam_group/beam_group.v $(PARTITION_LIB)
+	$(call synthesize,bif_top,$(PARTITION_LIB))
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# make eqcheck EQ_LEVEL=beam_group EQ_NETLIST=path/to/netlist.v
+EQ_LEVEL   ?= beam_group
+EQ_NETLIST ?= build/$(EQ_LEVEL)/synth/$(EQ_LEVEL).v
+EQ_STAGES  ?= build/$(EQ_LEVEL)/synth/stages
+EQ_WORK    ?= build/syn_work/eq_$(EQ_LEVEL)
+
+.PHONY: eqcheck
+eqcheck: $(EQ_NETLIST)
+	$(EQCHECK) $(EQ_LEVEL) $(EQ_NETLIST) $(EQ_STAGES) $(EQ_WORK) $(THREADS)
