@@ -23,6 +23,54 @@ name = "shift"
 sdc  = ["constraints/bif_top_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ------------------------------------------------------------------------------
+
+# Scan pins in functional mode, 40% of their clock
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
+# Functional ports in shift mode keep their functional budgets
+[[timing.port]]
+name      = "rin_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.612]
+output_ns = [0.0, 0.612]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "mod_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.425]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "pc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
@@ -30,6 +78,13 @@ sdc  = ["constraints/bif_top_shift.sdc"]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v", "tb/models/sram_model.v"]
+
+# Hardened partition, four placed copies
+[[macro]]
+name = "beam_group"
+lef  = "build/beam_group/views/beam_group.lef"
+gds  = "build/beam_group/final.gds"
+lib  = { slow = "build/beam_group/views/beam_group_SS.lib", fast = "build/beam_group/views/beam_group_FF.lib", typical = "build/beam_group/views/beam_group_TT.lib" }
 
 # Line-delay SRAM inside each partition
 [[macro]]
