@@ -1,0 +1,34 @@
+# ============================================================================
+# timing_model.tcl  beam_group Liberty view of one corner
+# ============================================================================
+
+source flow/common/libraries.tcl
+source flow/beam_group/config.tcl
+
+set_thread_count 4
+set results build/$level
+set corner $::env(CORNER)
+
+read_physical_views [list $sram_lef]
+read_timing_views $corner [list $sram_lib]
+read_db $results/2_place.odb
+
+# The port drivers are left out, or every arc of the view would carry the
+# clock port's driver a second time at the top
+file mkdir $results/views
+set source [open $::env(SDC)]
+set filtered [open $results/views/${level}_model.sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match *set_driving_cell* $line]} {
+        puts $filtered $line
+    }
+}
+close $source
+close $filtered
+
+set ::clock_tree_built 0
+read_sdc $results/views/${level}_model.sdc
+set_layout_defaults
+estimate_parasitics -placement
+
+write_timing_model -cell_name $level -library_name ${level}_$corner $results/views/${level}_$corner.lib

@@ -1,0 +1,133 @@
+# ============================================================================
+# config.tcl  bif_top settings by stage
+# ============================================================================
+
+set level           bif_top
+set partition       beam_group
+set partition_lef   build/beam_group/views/beam_group.lef
+set partition_lib   build/beam_group/views/beam_group_SS.lib
+set bank_master     fakeram_256x128
+set bank_lef        $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+set bank_lib        $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The die follows from the partition side: two partitions and a channel
+# high, two partitions, two bands and the centre column wide. Each width
+# is rounded up to whole sites and rows.
+set band_width      16.0
+set centre_width    112.0
+set channel_height  12.0
+set macro_halo      1.08
+
+# Partitions by corner, each with its inputs towards the centre column
+set partition_places {
+    u_group0 {south west MY}
+    u_group1 {north west R180}
+    u_group2 {south east R0}
+    u_group3 {north east MX}
+}
+
+# Banks in two rows of four in the centre column, as two mirrored pairs a
+# row whose pins face a shared channel. The register block takes the north
+# end and the scan pins the south end.
+set bank_columns    4
+set bank_rows       2
+set pin_channel     10.0
+set north_end       10.0
+set south_end       6.0
+
+# The utilization rule is the partition's, the top is sized by its partitions
+set target_util     0.54
+set util_tolerance  0.0
+set util_rule       max
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# West and east rows are centred on the channels
+set west_layer      M4
+set west_step       0.576
+set west_ports {
+    rin_ready rin_valid rin_data*
+}
+
+set east_layer      M4
+set east_step       0.48
+set east_ports {
+    mod_strobe mod_code*
+}
+
+# North and south rows are centred on the centre column
+set north_layer     M5
+set north_step      0.48
+set north_ports {
+    apb_pready apb_pslverr apb_prdata* apb_pwdata* apb_paddr*
+    apb_psel apb_penable apb_pwrite pclk presetn
+    clk rst_n pc_start pc_facet*
+}
+
+set south_layer     M5
+set south_step      0.96
+set south_ports {
+    scan_en scan_in* scan_out*
+}
+
+# ============================================================================
+# Taps
+# ============================================================================
+
+set tap_master      TAPCELL_ASAP7_75t_L
+set tap_distance    25
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# M7 meets the partitions' M6 straps and the banks' M4 bars. M8 and M9
+# carry the supply from the bumps, 50 um apart.
+set rail_width      0.018
+set m7_width        0.544
+set m7_pitch        10.8
+set m7_offset       3.0
+set m8_width        1.6
+set m8_pitch        25.0
+set m8_offset       6.0
+set m9_width        1.6
+set m9_pitch        25.0
+set m9_offset       6.0
+
+# Cut pitches that keep pdngen's via arrays within the V6 and V8 spacing
+set v6_cut_pitch    0.078
+set v8_cut_pitch    0.114
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set top_layer       M7
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density   0.55
+set scan_chains     9
+set core_chains     8
+set scan_band       5.4
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+set macro_lefs         [list $bank_lef $partition_lef]
+set channel_masters    [list $bank_master]
+set block_orientations {}
+dict for {name place} $partition_places {
+    dict set block_orientations $name [lindex $place 2]
+}

@@ -1,0 +1,220 @@
+# ============================================================================
+# floorplan.tcl  bif_top outline, partitions, banks, pins, taps, grid
+# ============================================================================
+
+source flow/common/libraries.tcl
+source flow/common/pins.tcl
+source flow/common/scan.tcl
+source flow/common/taps.tcl
+source flow/common/checks.tcl
+source flow/bif_top/config.tcl
+
+set_thread_count 4
+set results build/$level
+
+# ============================================================================
+# Netlist
+# ============================================================================
+
+read_physical_views [list $bank_lef $partition_lef]
+read_timing_views SS [list $bank_lib $partition_lib]
+read_verilog $::env(NETLIST)
+link_design $level
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+set db [ord::get_db]
+set core_site [[$db findLib asap7sc7p5t_28_L_1x_220121a] findSite asap7sc7p5t]
+set site [$core_site getWidth]
+set site_width [ord::dbu_to_microns $site]
+set row_height [ord::dbu_to_microns [$core_site getHeight]]
+
+proc round_up {value step} {
+    expr {ceil($value / $step - 1e-9) * $step}
+}
+
+# place_macro moves a partition by up to one M4 or M5 pitch to bring its
+# pins onto the tracks, so each band gets one site more to stay full width
+set side    [ord::dbu_to_microns [[$db findMaster $partition] getWidth]]
+set band    [round_up [expr {$band_width + $site_width}] $site_width]
+set centre  [round_up $centre_width $site_width]
+set channel [round_up $channel_height $row_height]
+set die_width  [expr {2 * ($band + $side) + $centre}]
+set die_height [expr {2 * $side + $channel}]
+puts [format "partition %.3f, die %.3f x %.3f um, channel %.3f um" $side $die_width $die_height $channel]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
+source $platform/openRoad/make_tracks.tcl
+
+# ============================================================================
+# Scan flops
+# ============================================================================
+
+puts "scan flops swapped: [swap_scan_flops scan_en]"
+
+# ============================================================================
+# Partitions
+# ============================================================================
+
+set block [ord::get_db_block]
+set east_x [expr {$band + $side + $centre}]
+set north_y [expr {$side + $channel}]
+
+set found 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition} {
+        continue
+    }
+    set name [$inst getName]
+    if {![dict exists $partition_places $name]} {
+        error "partition $name has no corner"
+    }
+    lassign [dict get $partition_places $name] vertical horizontal orient
+    set x [expr {$horizontal eq "west" ? $band : $east_x}]
+    set y [expr {$vertical eq "south" ? 0.0 : $north_y}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    incr found
+}
+if {$found != [dict size $partition_places]} {
+    error "expected [dict size $partition_places] partitions, found $found"
+}
+
+# ============================================================================
+# Pass-buffer banks
+# ============================================================================
+
+# Left bank of each pair is mirrored so that both face the channel. The
+# rows start on a common multiple of the row and M4 pitches, so that the
+# bank pins stay on track.
+set bank [$db findMaster $bank_master]
+set bank_width  [ord::dbu_to_microns [$bank getWidth]]
+set bank_height [ord::dbu_to_microns [$bank getHeight]]
+set pair_width  [expr {2 * $bank_width + $pin_channel}]
+set pairs       [expr {$bank_columns / 2}]
+set pair_gap    [expr {($centre - $pairs * $pair_width) / ($pairs + 1)}]
+set bank_grid   2.16
+set bank_y [list \
+    [round_up $south_end $bank_grid] \
+    [expr {floor(($die_height - $north_end - $bank_height) / $bank_grid) * $bank_grid}]]
+
+set names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_master} {
+        lappend names [$inst getName]
+    }
+}
+if {[llength $names] != $bank_columns * $bank_rows} {
+    error "expected [expr {$bank_columns * $bank_rows}] banks, found [llength $names]"
+}
+
+set slot 0
+foreach name [lsort -dictionary $names] {
+    set column [expr {$slot % $bank_columns}]
+    set row    [expr {$slot / $bank_columns}]
+    set right  [expr {$column % 2}]
+    set pair   [expr {$column / 2}]
+    set x [expr {$band + $side + $pair_gap + $pair * ($pair_width + $pair_gap)}]
+    set x [expr {round($x / $site_width) * $site_width + $right * ($bank_width + $pin_channel)}]
+    place_macro -macro_name $name -location [list $x [lindex $bank_y $row]] \
+        -orientation [expr {$right ? "R0" : "MY"}] -exact
+    incr slot
+}
+puts [format "banks at y %.2f and %.2f, middle band %.2f um" [lindex $bank_y 0] [lindex $bank_y 1] \
+    [expr {[lindex $bank_y 1] - [lindex $bank_y 0] - $bank_height}]]
+check_macros
+
+# ============================================================================
+# Channels
+# ============================================================================
+
+# The channels between the north and south partitions keep M2, M4 and M6
+# free for the east-west buses, so their rows are taken out before the
+# taps and the rails follow the rows. Each channel is found between two
+# placed partitions, which place_macro may have moved onto the tracks.
+set copies {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition} {
+        lappend copies [$inst getBBox]
+    }
+}
+set channels {}
+foreach lower $copies {
+    foreach upper $copies {
+        if {[$lower xMin] == [$upper xMin] && [$lower yMax] < [$upper yMin]} {
+            lappend channels [list [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+        }
+    }
+}
+
+set removed 0
+foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+            continue
+        }
+        set row_site [$row getSite]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set left_sites  [expr {max(0, ($x0 - [$box xMin]) / $site)}]
+        set right_start [expr {[$box xMin] + int(ceil(double($x1 - [$box xMin]) / $site)) * $site}]
+        set right_sites [expr {max(0, ([$box xMax] - $right_start) / $site)}]
+        set left_x [$box xMin]
+        odb::dbRow_destroy $row
+        if {$left_sites > 0} {
+            odb::dbRow_create $block ${name}_west $row_site $left_x [$box yMin] $orient HORIZONTAL \
+                $left_sites $site
+        }
+        if {$right_sites > 0} {
+            odb::dbRow_create $block ${name}_east $row_site $right_start [$box yMin] $orient HORIZONTAL \
+                $right_sites $site
+        }
+        incr removed
+    }
+}
+puts "row pieces cut at the channels: $removed"
+
+# ============================================================================
+# Taps
+# ============================================================================
+
+tapcell -tapcell_master $tap_master -distance $tap_distance \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+puts "taps added to bare rows: [add_missing_taps $tap_master]"
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set centre_x [expr {$band + $side + $centre / 2.0}]
+set middle_y [expr {$die_height / 2.0}]
+place_port_row_centred $west_ports  west  $west_layer  $middle_y $west_step
+place_port_row_centred $east_ports  east  $east_layer  $middle_y $east_step
+place_port_row_centred $north_ports north $north_layer $centre_x $north_step
+place_port_row_centred $south_ports south $south_layer $centre_x $south_step
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+source flow/bif_top/grid.tcl
+check_supplies {VDD VSS}
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ============================================================================
+# Results
+# ============================================================================
+
+report_design_area
+write_db  $results/1_floorplan.odb
+write_def $results/1_floorplan.def
