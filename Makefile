@@ -11,7 +11,7 @@ TOP := build/bif_top
 
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 
-.PHONY: all ci-flow pictures check-floorplan \
+.PHONY: all ci ci-flow pictures check-floorplan \
         synth-beam_group floorplan-beam_group place-beam_group views-beam_group \
         synth-bif_top floorplan-bif_top place-bif_top \
         check-floorplan-beam_group check-floorplan-bif_top
@@ -48,7 +48,7 @@ FORCE:
 synth-beam_group:     $(BG)/synth/beam_group.v
 floorplan-beam_group: $(BG)/1_floorplan.odb
 place-beam_group:     $(BG)/2_place.odb
-views-beam_group:     $(BG)/views/beam_group.lef $(BG)/views/beam_group_SS.lib $(BG)/views/beam_group_FF.lib
+views-beam_group:     $(BG)/views/beam_group.lef $(BG)/views/beam_group_SS.lib $(BG)/views/beam_group_TT.lib $(BG)/views/beam_group_FF.lib
 
 $(BG)/stamps/floorplan: FORCE $(BG)/synth/beam_group.v $(FLOW_COMMON) \
         flow/beam_group/config.tcl flow/beam_group/floorplan.tcl flow/beam_group/grid.tcl
@@ -132,3 +132,21 @@ $(BG)/pictures/%.png: $(BG)/%.odb
 $(TOP)/pictures/%.png: $(TOP)/%.odb
 	@mkdir -p $(@D)
 	LEVEL=bif_top DEF=$(TOP)/$*.def IMAGE=$@ WIDTH=2400 $(PICTURE) > $(TOP)/logs/picture_$*.log 2>&1
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+CI := build/ci
+
+# Bench on both levels, the partition through placement with its checks,
+# its placed netlist proved against the RTL, and early sign-off of both
+ci:
+	python3 -m pytest -q model
+	signoff run signoff/beam_group.toml --only lock,design,bench --out $(CI)/beam_group
+	signoff run signoff/bif_top.toml --only lock,design,bench --out $(CI)/bif_top
+	$(MAKE) ci-flow
+	$(MAKE) eqcheck EQ_LEVEL=beam_group EQ_NETLIST=$(BG)/2_place.v EQ_WORK=$(CI)/eq_beam_group
+	$(MAKE) views-beam_group synth-bif_top
+	signoff run signoff/beam_group.toml --early $(BG)/2_place.def --out $(CI)/early_beam_group
+	signoff run signoff/bif_top.toml --early $(TOP)/synth/bif_top.v --out $(CI)/early_bif_top

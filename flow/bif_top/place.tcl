@@ -115,3 +115,4 @@ report_stage $results/reports/2_place
 
 write_db  $results/2_place.odb
 write_def $results/2_place.def
+write_verilog $results/2_place.v
