@@ -219,6 +219,15 @@ if {[info exists partition]} {
     }
     result channels [expr {[llength $channels] > 0 && $found eq {}}] \
         "[llength $channels] channels, [llength $found] intrusions[expr {$found eq {} ? {} : ", first: [lindex $found 0]"}]"
+
+    # The specification allows plain channels of at most 12 um
+    set widest 0.0
+    foreach channel $channels {
+        lassign $channel x0 y0 x1 y1
+        set widest [expr {max($widest, [ord::dbu_to_microns [expr {$y1 - $y0}]])}]
+    }
+    result channel_width [expr {[llength $channels] > 0 && $widest <= 12.0}] \
+        [format "widest channel %.3f um, limit 12 um" $widest]
 }
 
 # ============================================================================

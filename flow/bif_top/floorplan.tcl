@@ -40,7 +40,9 @@ proc round_up {value step} {
 set side    [ord::dbu_to_microns [[$db findMaster $partition] getWidth]]
 set band    [round_up [expr {$band_width + $site_width}] $site_width]
 set centre  [round_up $centre_width $site_width]
-set channel [round_up $channel_height $row_height]
+# The channel may be no wider than the specification's 12 um, so it takes
+# whole rows below that
+set channel [expr {floor($channel_height / $row_height + 1e-9) * $row_height}]
 set die_width  [expr {2 * ($band + $side) + $centre}]
 set die_height [expr {2 * $side + $channel}]
 puts [format "partition %.3f, die %.3f x %.3f um, channel %.3f um" $side $die_width $die_height $channel]

@@ -1,0 +1,9 @@
+run,level,stage,rtl_commit,flow_commit,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,util_pct,slvt_pct,record
+syn-1,beam_group,synthesis,f117f38,,,,,,,15753,7835,,0.0,001-first-synthesis
+syn-1,bif_top,synthesis,ced8df7,,,,,,,14246,,,0.0,001-first-synthesis
+syn-2,beam_group,synthesis,65ea3d4,3ede8b3,-3.8,,,,,15405,7948,,2.2,001-first-synthesis
+syn-2,bif_top,synthesis,65ea3d4,3ede8b3,64.6,,,,,13378,13307,,2.9,001-first-synthesis
+pl-1,beam_group,placement,f117f38,080104e,52.8,0,,,,15633,2804.7,54.1,2.8,002-partition-placement
+pl-2,beam_group,placement,65ea3d4,080104e,41.9,0,,,,15763,2832.2,54.6,2.6,002-partition-placement
+pl-3,bif_top,placement,65ea3d4,080104e,57.1,0,,,,17004,,13.0,1.5,003-top-placement
+pl-4,bif_top,placement,65ea3d4,048f535+,64.1,0,,,,16788,2959.4,12.9,2.2,003-top-placement
