@@ -1,5 +1,5 @@
 # ============================================================================
-# tools.mk  team tool commands, synthesis and equivalence rules
+# tools.mk  team tool commands and their make rules
 # ============================================================================
 
 THREADS ?= 4
@@ -55,3 +55,18 @@ EQ_WORK    ?= build/syn_work/eq_$(EQ_LEVEL)
 .PHONY: eqcheck
 eqcheck: $(EQ_NETLIST)
 	$(EQCHECK) $(EQ_LEVEL) $(EQ_NETLIST) $(EQ_STAGES) $(EQ_WORK) $(THREADS)
+
+# ============================================================================
+# Pass-buffer latency
+# ============================================================================
+
+LATENCY_FILES ?= tests/latency/latency.f
+LATENCY_TABLE ?= doc/latency.rst
+LATENCY_WORK  ?= build/latency
+
+.PHONY: latency
+latency:
+	@mkdir -p $(LATENCY_WORK)
+	@$(SIM) --timescale 1ns/1ps -f $(LATENCY_FILES) --top latency_tb > $(LATENCY_WORK)/latency.log 2>&1 \
+	    || (tail -20 $(LATENCY_WORK)/latency.log; exit 1)
+	python3 scripts/latency_table.py $(LATENCY_WORK)/latency.log $(LATENCY_TABLE)
