@@ -143,6 +143,7 @@ CI := build/ci
 # its placed netlist proved against the RTL, and early sign-off of both
 ci:
 	python3 -m pytest -q model
+	$(MAKE) latency
 	signoff run signoff/beam_group.toml --only lock,design,bench --out $(CI)/beam_group
 	signoff run signoff/bif_top.toml --only lock,design,bench --out $(CI)/bif_top
 	$(MAKE) ci-flow
