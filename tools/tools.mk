@@ -70,3 +70,38 @@ latency:
 	@$(SIM) --timescale 1ns/1ps -f $(LATENCY_FILES) --top latency_tb > $(LATENCY_WORK)/latency.log 2>&1 \
 	    || (tail -20 $(LATENCY_WORK)/latency.log; exit 1)
 	python3 scripts/latency_table.py $(LATENCY_WORK)/latency.log $(LATENCY_TABLE)
+
+# ============================================================================
+# Scan shift and four-state reset simulations
+# ============================================================================
+
+# The netlists, the work folder and the preparing rules are in checks.mk
+CHECKS_WORK ?= build/checks
+
+# $(call check_simulation,ARGUMENTS,LOG)
+define check_simulation
+	@mkdir -p $(dir $(2))
+	@start=$$(date +%s); \
+	$(SIM) --timescale 1ns/1ps $(1) > $(2) 2>&1; \
+	status=$$?; \
+	echo "wall $$(( $$(date +%s) - start )) s" >> $(2); \
+	grep -E "^(chain|MISMATCH|UNKNOWN|unknown|PASS|FAIL|wall)" $(2); \
+	if [ $$status -ne 0 ] || ! grep -q "^PASS" $(2); then \
+	    grep -q "^FAIL" $(2) || { tail -20 $(2); echo "FAIL $(2): simulator status $$status"; }; \
+	    exit 1; \
+	fi
+endef
+
+.PHONY: scan-shift-beam_group scan-shift-bif_top reset-rtl reset-netlist
+
+scan-shift-beam_group: scan-trace-beam_group
+	$(call check_simulation,-f tests/scan/scan.f -f $(CHECKS_WORK)/scan_beam_group/design.f --top scan_tb,$(CHECKS_WORK)/scan_beam_group/sim.log)
+
+scan-shift-bif_top: scan-trace-bif_top
+	$(call check_simulation,-f tests/scan/scan.f -f $(CHECKS_WORK)/scan_bif_top/design.f --top scan_tb,$(CHECKS_WORK)/scan_bif_top/sim.log)
+
+reset-rtl:
+	$(call check_simulation,-f tests/reset/reset.f -f tests/reset/bench.f --top reset_tb,$(CHECKS_WORK)/reset_rtl/sim.log)
+
+reset-netlist: reset-models
+	$(call check_simulation,$(CHECKS_WORK)/reset_netlist/cells.v $(TOP_NETLIST) $(PARTITION_NETLIST) -f tests/reset/bench.f --top reset_tb,$(CHECKS_WORK)/reset_netlist/sim.log)
