@@ -1,8 +1,9 @@
 # ============================================================================
-# Makefile  Lacewing-BIF synthesis, floorplan, placement and checks
+# Makefile  Lacewing-BIF synthesis, layout, views and checks
 # ============================================================================
 
 include tools/tools.mk
+include checks.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -11,8 +12,9 @@ TOP := build/bif_top
 
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 
-.PHONY: all ci ci-flow pictures check-floorplan \
+.PHONY: all ci ci-flow pictures check-floorplan clock-reports \
         synth-beam_group floorplan-beam_group place-beam_group views-beam_group \
+        cts-beam_group route-beam_group eco-beam_group final-beam_group \
         synth-bif_top floorplan-bif_top place-bif_top \
         check-floorplan-beam_group check-floorplan-bif_top
 .DELETE_ON_ERROR:
@@ -42,13 +44,39 @@ endef
 FORCE:
 
 # ============================================================================
+# GDS merge
+# ============================================================================
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+            $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+KIT_GDS  := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+            $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+SRAM_LEFS := $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram_256x128.lef
+
+# $(call merge_gds,LEVEL,FOLDER,MACRO_LEFS,MACRO_GDS)
+define merge_gds
+	@echo "GDS of $(1)"
+	@klayout -zz -r scripts/merge_gds.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
+	    -rd def_file=$(2)/final.def -rd top=$(1) -rd empty='fakeram_.*' \
+	    -rd lefs="$(KIT_LEFS) $(3)" -rd layouts="$(KIT_GDS) $(4)" -rd out=$(2)/final.gds \
+	    > $(2)/logs/gds.log 2>&1 || (tail -20 $(2)/logs/gds.log; exit 1)
+endef
+
+# ============================================================================
 # beam_group
 # ============================================================================
 
 synth-beam_group:     $(BG)/synth/beam_group.v
 floorplan-beam_group: $(BG)/1_floorplan.odb
 place-beam_group:     $(BG)/2_place.odb
-views-beam_group:     $(BG)/views/beam_group.lef $(BG)/views/beam_group_SS.lib $(BG)/views/beam_group_TT.lib $(BG)/views/beam_group_FF.lib
+cts-beam_group:       $(BG)/3_cts.odb
+route-beam_group:     $(BG)/4_route.odb
+eco-beam_group:       $(BG)/5_eco.odb
+final-beam_group:     $(BG)/final.gds $(BG)/pictures/6_final.png
+views-beam_group:     $(BG)/views/beam_group.lef $(BG)/views/beam_group_SS.lib $(BG)/views/beam_group_TT.lib \
+                      $(BG)/views/beam_group_FF.lib $(BG)/final.v $(BG)/final.spef
 
 $(BG)/stamps/floorplan: FORCE $(BG)/synth/beam_group.v $(FLOW_COMMON) \
         flow/beam_group/config.tcl flow/beam_group/floorplan.tcl flow/beam_group/grid.tcl
@@ -64,9 +92,41 @@ $(BG)/stamps/place: FORCE $(BG)/stamps/floorplan flow/beam_group/place.tcl \
 $(BG)/2_place.odb: $(BG)/stamps/place
 	$(call run_stage,flow/beam_group/place.tcl,$(BG)/logs/2_place.log,SDC=constraints/beam_group_func.sdc)
 
-# Views of the placed partition for the top, one corner a session
-$(BG)/stamps/views: FORCE $(BG)/stamps/place flow/beam_group/abstract.tcl \
-        flow/beam_group/timing_model.tcl | $(BG)/2_place.odb
+$(BG)/stamps/cts: FORCE $(BG)/stamps/place flow/beam_group/cts.tcl | $(BG)/2_place.odb
+	$(write_stamp)
+
+$(BG)/3_cts.odb: $(BG)/stamps/cts
+	$(call run_stage,flow/beam_group/cts.tcl,$(BG)/logs/3_cts.log,SDC=constraints/beam_group_func.sdc)
+
+$(BG)/stamps/route: FORCE $(BG)/stamps/cts flow/beam_group/route.tcl | $(BG)/3_cts.odb
+	$(write_stamp)
+
+$(BG)/4_route.odb: $(BG)/stamps/route
+	$(call run_stage,flow/beam_group/route.tcl,$(BG)/logs/4_route.log,SDC=constraints/beam_group_func.sdc)
+
+$(BG)/stamps/eco: FORCE $(BG)/stamps/route flow/beam_group/eco.tcl | $(BG)/4_route.odb
+	$(write_stamp)
+
+$(BG)/5_eco.odb: $(BG)/stamps/eco
+	$(call run_stage,flow/beam_group/eco.tcl,$(BG)/logs/5_eco.log,SDC=constraints/beam_group_func.sdc)
+
+$(BG)/stamps/final: FORCE $(BG)/stamps/eco flow/beam_group/final.tcl | $(BG)/5_eco.odb
+	$(write_stamp)
+
+$(BG)/final.def $(BG)/final.v $(BG)/final.spef: $(BG)/6_final.odb
+$(BG)/6_final.odb: $(BG)/stamps/final
+	$(call run_stage,flow/beam_group/final.tcl,$(BG)/logs/6_final.log,SDC=constraints/beam_group_func.sdc)
+
+# The SRAMs have no layout in the kit and stay empty cells
+$(BG)/stamps/gds: FORCE $(BG)/stamps/final scripts/merge_gds.py | $(BG)/6_final.odb
+	$(write_stamp)
+
+$(BG)/final.gds: $(BG)/stamps/gds
+	$(call merge_gds,beam_group,$(BG),$(SRAM_LEFS),)
+
+# Views of the final partition for the top, one corner a session
+$(BG)/stamps/views: FORCE $(BG)/stamps/final flow/beam_group/abstract.tcl \
+        flow/beam_group/timing_model.tcl | $(BG)/6_final.odb
 	$(write_stamp)
 
 $(BG)/views/beam_group.lef: $(BG)/stamps/views
@@ -74,6 +134,23 @@ $(BG)/views/beam_group.lef: $(BG)/stamps/views
 
 $(BG)/views/beam_group_%.lib: $(BG)/stamps/views
 	$(call run_stage,flow/beam_group/timing_model.tcl,$(BG)/logs/timing_model_$*.log,CORNER=$* SDC=constraints/beam_group_func.sdc)
+
+# ============================================================================
+# Clock reports
+# ============================================================================
+
+# Latency of every register and SRAM clock pin, one corner a session
+CLOCK_REPORT = $(PNR) scripts/clock_report.tcl
+
+clock-reports: $(foreach stage,3_cts 6_final,$(foreach corner,SS FF,$(BG)/reports/$(stage).clock_$(corner)))
+
+$(BG)/reports/%.clock_SS $(BG)/reports/%.clock_FF: $(BG)/%.odb scripts/clock_report.tcl
+	@for corner in SS FF; do \
+	    LEVEL=beam_group STAGE=$* CORNER=$$corner SDC=constraints/beam_group_func.sdc \
+	    REPORT=$(BG)/reports/$*.clock_$$corner $(CLOCK_REPORT) > $(BG)/logs/clock_$*_$$corner.log 2>&1 \
+	    || (tail -20 $(BG)/logs/clock_$*_$$corner.log; exit 1); \
+	done
+	@grep -E "register_(mean|skew)|lead" $(BG)/reports/$*.clock_SS
 
 # ============================================================================
 # bif_top
@@ -123,7 +200,7 @@ ci-flow: place-beam_group check-floorplan-beam_group
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
 
-pictures: $(BG)/pictures/2_place.png $(TOP)/pictures/2_place.png
+pictures: $(BG)/pictures/2_place.png $(BG)/pictures/6_final.png $(TOP)/pictures/2_place.png
 
 $(BG)/pictures/%.png: $(BG)/%.odb
 	@mkdir -p $(@D)

@@ -87,8 +87,11 @@ in which ``apb_pready`` is high. A typical access takes six to eight
 ``pclk`` cycles, because it crosses into the core clock and back. Read data
 is valid while ``apb_pready`` is high. Unmapped addresses read zero and
 ignore writes without an error. ``apb_pslverr`` is high with ``apb_pready``
-only when the core was in reset at any time during the access. Such an access
-has no effect, and its read data is zero.
+only when the core was in reset at any time during the access, as the
+register port sees it. The register port takes the core's reset state
+through a two-stage synchronizer on ``pclk``, so an access that starts within
+three ``pclk`` cycles after the core reset ends can also fail. A failed
+access has no effect, and its read data is zero.
 
 Resets
 ======

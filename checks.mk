@@ -1,0 +1,53 @@
+# ============================================================================
+# checks.mk  scan shift, four-state reset and SLVT share checks
+# ============================================================================
+
+# Placed netlists for now, the final ones once the levels are routed
+PARTITION_NETLIST ?= build/beam_group/2_place.v
+TOP_NETLIST       ?= build/bif_top/2_place.v
+CHECKS_WORK       ?= build/checks
+
+.PHONY: checks check-scan check-reset check-reset-netlist check-slvt \
+        scan-trace-beam_group scan-trace-bif_top reset-models \
+        slvt-beam_group slvt-bif_top
+
+checks: check-scan check-reset check-reset-netlist check-slvt
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+check-scan: scan-shift-beam_group scan-shift-bif_top
+
+scan-trace-beam_group:
+	python3 scripts/scan_shift.py --level beam_group --netlist $(PARTITION_NETLIST) \
+	    --out $(CHECKS_WORK)/scan_beam_group
+
+scan-trace-bif_top:
+	python3 scripts/scan_shift.py --level bif_top --netlist $(TOP_NETLIST) \
+	    --partition $(PARTITION_NETLIST) --out $(CHECKS_WORK)/scan_bif_top
+
+# ============================================================================
+# Four-state reset
+# ============================================================================
+
+check-reset: reset-rtl
+
+# The placed top with its partitions; scan_out is test data, not control
+check-reset-netlist: reset-netlist
+
+reset-models:
+	python3 scripts/scan_shift.py --level bif_top --netlist $(TOP_NETLIST) \
+	    --partition $(PARTITION_NETLIST) --out $(CHECKS_WORK)/reset_netlist --models-only
+
+# ============================================================================
+# SLVT share
+# ============================================================================
+
+check-slvt: slvt-beam_group slvt-bif_top
+
+slvt-beam_group:
+	tclsh scripts/slvt_share.tcl beam_group $(PARTITION_NETLIST)
+
+slvt-bif_top:
+	tclsh scripts/slvt_share.tcl bif_top $(TOP_NETLIST)
