@@ -9,7 +9,7 @@ set_thread_count 4
 set results build/$level
 
 read_physical_views [list $sram_lef]
-read_db $results/2_place.odb
+read_db $results/6_final.odb
 
 # Each layer the partition uses is closed over its whole outline, which
 # leaves the top M7 and above, and the M6 supply straps as pins

@@ -24,6 +24,11 @@ set block_rows      2
 set pin_channel     10.0
 set macro_halo      1.08
 
+# The upper row's lowest pin lies 48 nm above its edge, too near the
+# lower row's M4 obstruction for the end-of-line rule, so the rows stand
+# ten M4 pitches apart, which keeps the pins on their tracks
+set row_gap         0.48
+
 # ============================================================================
 # Pins
 # ============================================================================
@@ -75,6 +80,26 @@ set signal_layers   M2-M6
 set clock_layers    M4-M6
 set top_layer       M6
 
+# M1 carries the cells' own pins and rails only. Router wires on M1
+# widen the cells' M1 over their V0 cuts, which the deck rejects.
+set bottom_layer    M2
+
+# Stock share of each layer held back for the detailed router
+set layer_adjustment 0.25
+
+# Detailed routing starts only where global routing left no overflow and
+# setup is within this much of met, since it gains 20 to 45 ps on ASAP7
+set route_wns_floor -20.0
+set antenna_rounds  3
+
+# ============================================================================
+# Final
+# ============================================================================
+
+# Plain fill only, because decap cells placed after routing can break the
+# spacing to wires. Each threshold has its own fill.
+set fill_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # ============================================================================
 # Placement
 # ============================================================================
@@ -84,9 +109,39 @@ set scan_chains     2
 set scan_band       5.4
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# Setup at the first corner, hold at both. The clock wires are priced on
+# M5, where the tree is routed, because the platform's clock value of
+# 51 ohm/um is above that of every routing layer.
+set corners         {SS FF}
+set clock_rc_layer  M5
+set clock_root      BUFx12_ASAP7_75t_L
+set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Each SRAM is clocked this far ahead of its port registers, from a tap
+# buffer fed by a tree net no further than the reach. The tap's drive is
+# stepped through the masters, slowest first, to land between the levels
+# of the tree. The lead is counted at the slow corner.
+set sram_clock_pin  clk
+set sram_lead       50.0
+set tap_masters     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+                     BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set tap_buffer      BUFx8_ASAP7_75t_L
+set tap_reach       70.0
+set tap_delay       40.0
+set tap_tolerance   5.0
+set tap_rounds      6
+
+# Hold is repaired to this margin at both corners
+set hold_margin     5.0
+
+# ============================================================================
 # Checks
 # ============================================================================
 
 set macro_lefs         [list $sram_lef]
+set macro_libs         [list $sram_lib]
 set channel_masters    [list $sram_master]
 set block_orientations {}

@@ -64,7 +64,7 @@ foreach name [lsort -dictionary $names] {
     set row    [expr {$slot / $block_columns}]
     set right  [expr {$column % 2}]
     set x [expr {$block_x + $column / 2 * $pair_width + $right * ($sram_width + $pin_channel)}]
-    set y [expr {$row * $sram_height}]
+    set y [expr {$row * ($sram_height + $row_gap)}]
     place_macro -macro_name $name -location [list $x $y] -orientation [expr {$right ? "R0" : "MY"}] -exact
     incr slot
 }

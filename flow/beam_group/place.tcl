@@ -53,6 +53,9 @@ check_timing_setup
 # Repair and legalization
 # ============================================================================
 
+# Every switching port gets its own buffer. The scan enable, held by case
+# analysis, is skipped here and has its buffer tree from repair.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

@@ -11,7 +11,7 @@ set corner $::env(CORNER)
 
 read_physical_views [list $sram_lef]
 read_timing_views $corner [list $sram_lib]
-read_db $results/2_place.odb
+read_db $results/6_final.odb
 
 # The port drivers are left out, or every arc of the view would carry the
 # clock port's driver a second time at the top
@@ -26,9 +26,11 @@ foreach line [split [read $source] \n] {
 close $source
 close $filtered
 
-set ::clock_tree_built 0
-read_sdc $results/views/${level}_model.sdc
+# Parasitics first, so that the port budgets find their mean arrival on
+# the extracted tree
 set_layout_defaults
-estimate_parasitics -placement
+read_spef $results/final.spef
+set ::clock_tree_built 1
+read_sdc $results/views/${level}_model.sdc
 
 write_timing_model -cell_name $level -library_name ${level}_$corner $results/views/${level}_$corner.lib

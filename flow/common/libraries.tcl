@@ -41,6 +41,29 @@ proc read_timing_views {corner macros} {
 }
 
 # ============================================================================
+# Timing views of several corners
+# ============================================================================
+
+# Setup is repaired at the first corner named and hold at all of them
+proc read_corner_views {corners macros} {
+    global platform
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach vt {LVT SLVT} {
+            foreach group {AO INVBUF OA SEQ SIMPLE} {
+                foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*] {
+                    read_liberty -corner $corner $lib
+                }
+            }
+        }
+        foreach macro $macros {
+            read_liberty -corner $corner $macro
+        }
+        read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_2*.lib*]
+    }
+}
+
+# ============================================================================
 # Parasitics and cell choice
 # ============================================================================
 
@@ -52,4 +75,14 @@ proc set_layout_defaults {} {
     # Scan flops and clock gates are placed by the flow only, and the
     # smallest drives are too weak for the long wires of this floorplan
     set_dont_use {*_ASAP7_75t_R SDF* ICG* *xp33_ASAP7* DFFHQx4* DFFL* DHL* DLL*}
+}
+
+# Extraction fills the database only, so the timer reads the parasitics
+# back from the SPEF
+proc extract_for_timing {spef} {
+    global platform
+    file mkdir [file dirname $spef]
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
 }
