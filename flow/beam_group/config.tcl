@@ -65,7 +65,9 @@ set tap_distance    25
 # ============================================================================
 
 set rail_width      0.018
-set m5_width        0.120
+# The M5 straps carry the supply into the SRAM pin channels, where the
+# clock taps sit; at 0.12 um the drop there was 0.63%, over the 0.5% share
+set m5_width        0.216
 set m5_pitch        4.32
 set m5_offset       1.08
 set m6_width        0.288
