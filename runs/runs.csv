@@ -7,3 +7,5 @@ pl-1,beam_group,placement,f117f38,080104e,52.8,0,,,,15633,2804.7,54.1,2.8,002-pa
 pl-2,beam_group,placement,65ea3d4,080104e,41.9,0,,,,15763,2832.2,54.6,2.6,002-partition-placement
 pl-3,bif_top,placement,65ea3d4,080104e,57.1,0,,,,17004,,13.0,1.5,003-top-placement
 pl-4,bif_top,placement,65ea3d4,048f535+,64.1,0,,,,16788,2959.4,12.9,2.2,003-top-placement
+rt-1,beam_group,final,65ea3d4,a7b8f46,54.2,0,4.5,0,0,18946,,59.6,1.3,004-partition-route
+rt-2,beam_group,final,65ea3d4,f95a6fd,51.8,0,18.9,0,0,19000,3092.3,59.6,1.8,005-partition-ir
