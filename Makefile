@@ -15,7 +15,7 @@ FLOW_COMMON := $(wildcard flow/common/*.tcl)
 .PHONY: all ci ci-flow pictures check-floorplan clock-reports \
         synth-beam_group floorplan-beam_group place-beam_group views-beam_group \
         cts-beam_group route-beam_group eco-beam_group final-beam_group \
-        synth-bif_top floorplan-bif_top place-bif_top \
+        synth-bif_top floorplan-bif_top place-bif_top cts-bif_top route-bif_top eco-bif_top final-bif_top \
         check-floorplan-beam_group check-floorplan-bif_top
 .DELETE_ON_ERROR:
 
@@ -159,6 +159,10 @@ $(BG)/reports/%.clock_SS $(BG)/reports/%.clock_FF: $(BG)/%.odb scripts/clock_rep
 synth-bif_top:     $(TOP)/synth/bif_top.v
 floorplan-bif_top: $(TOP)/1_floorplan.odb
 place-bif_top:     $(TOP)/2_place.odb
+cts-bif_top:       $(TOP)/3_cts.odb
+route-bif_top:     $(TOP)/4_route.odb
+eco-bif_top:       $(TOP)/5_eco.odb
+final-bif_top:     $(TOP)/final.gds $(TOP)/pictures/6_final.png
 
 $(TOP)/stamps/floorplan: FORCE $(TOP)/synth/bif_top.v $(BG)/stamps/views $(FLOW_COMMON) \
         flow/bif_top/config.tcl flow/bif_top/floorplan.tcl flow/bif_top/grid.tcl \
@@ -174,6 +178,38 @@ $(TOP)/stamps/place: FORCE $(TOP)/stamps/floorplan flow/bif_top/place.tcl \
 
 $(TOP)/2_place.odb: $(TOP)/stamps/place
 	$(call run_stage,flow/bif_top/place.tcl,$(TOP)/logs/2_place.log,SDC=constraints/bif_top_func.sdc)
+
+$(TOP)/stamps/cts: FORCE $(TOP)/stamps/place flow/bif_top/cts.tcl flow/bif_top/latency.tcl | $(TOP)/2_place.odb
+	$(write_stamp)
+
+$(TOP)/3_cts.odb: $(TOP)/stamps/cts
+	$(call run_stage,flow/bif_top/cts.tcl,$(TOP)/logs/3_cts.log,SDC=constraints/bif_top_func.sdc)
+
+$(TOP)/stamps/route: FORCE $(TOP)/stamps/cts flow/bif_top/route.tcl flow/bif_top/constraints.tcl | $(TOP)/3_cts.odb
+	$(write_stamp)
+
+$(TOP)/4_route.odb: $(TOP)/stamps/route
+	$(call run_stage,flow/bif_top/route.tcl,$(TOP)/logs/4_route.log,SDC=constraints/bif_top_func.sdc)
+
+$(TOP)/stamps/eco: FORCE $(TOP)/stamps/route flow/bif_top/eco.tcl | $(TOP)/4_route.odb
+	$(write_stamp)
+
+$(TOP)/5_eco.odb: $(TOP)/stamps/eco
+	$(call run_stage,flow/bif_top/eco.tcl,$(TOP)/logs/5_eco.log,SDC=constraints/bif_top_func.sdc)
+
+$(TOP)/stamps/final: FORCE $(TOP)/stamps/eco flow/bif_top/final.tcl | $(TOP)/5_eco.odb
+	$(write_stamp)
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/6_final.odb
+$(TOP)/6_final.odb: $(TOP)/stamps/final
+	$(call run_stage,flow/bif_top/final.tcl,$(TOP)/logs/6_final.log,SDC=constraints/bif_top_func.sdc)
+
+# The four partitions take their own merged layout, the banks stay empty
+$(TOP)/stamps/gds: FORCE $(TOP)/stamps/final $(BG)/stamps/gds scripts/merge_gds.py | $(TOP)/6_final.odb $(BG)/final.gds
+	$(write_stamp)
+
+$(TOP)/final.gds: $(TOP)/stamps/gds
+	$(call merge_gds,bif_top,$(TOP),$(SRAM_LEFS) $(BG)/views/beam_group.lef,$(BG)/final.gds)
 
 # ============================================================================
 # Checks
@@ -200,7 +236,8 @@ ci-flow: place-beam_group check-floorplan-beam_group
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
 
-pictures: $(BG)/pictures/2_place.png $(BG)/pictures/6_final.png $(TOP)/pictures/2_place.png
+pictures: $(BG)/pictures/2_place.png $(BG)/pictures/6_final.png $(TOP)/pictures/2_place.png \
+          $(TOP)/pictures/6_final.png
 
 $(BG)/pictures/%.png: $(BG)/%.odb
 	@mkdir -p $(@D)

@@ -112,6 +112,18 @@ set signal_layers   M2-M7
 set clock_layers    M4-M7
 set top_layer       M7
 
+# M1 carries the cells' own pins and rails only, as in the partition
+set bottom_layer    M2
+set layer_adjustment 0.25
+set route_wns_floor -20.0
+set antenna_rounds  3
+
+# ============================================================================
+# Final
+# ============================================================================
+
+set fill_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # ============================================================================
 # Placement
 # ============================================================================
@@ -122,10 +134,42 @@ set core_chains     8
 set scan_band       5.4
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# Setup at the first corner, hold at both, clock wires priced on M5 as in
+# the partition
+set corners         {SS FF}
+set clock_rc_layer  M5
+set clock_root      BUFx12_ASAP7_75t_L
+set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_skew      30.0
+
+# The partitions are tapped again after the tree so that their registers,
+# by the middle of their view's clock tree path, meet the top's registers.
+# The banks lead their port registers like the partition's SRAMs. Both are
+# timed at SS. The tree's branches at the partitions' arrival stand up to
+# 100 um from their clock pins, which the partitions' reach allows.
+set partition_pin   clk
+set bank_clock_pin  clk
+set bank_lead       50.0
+set tap_masters     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+                     BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set tap_buffer      BUFx8_ASAP7_75t_L
+set tap_reach       70.0
+set partition_reach 110.0
+set tap_delay       40.0
+set tap_tolerance   5.0
+set tap_rounds      6
+
+set hold_margin     5.0
+
+# ============================================================================
 # Checks
 # ============================================================================
 
 set macro_lefs         [list $bank_lef $partition_lef]
+set macro_libs         [list $bank_lib $partition_lib]
 set channel_masters    [list $bank_master]
 set block_orientations {}
 dict for {name place} $partition_places {

@@ -73,8 +73,8 @@ proc clock_arrival {pin} {
 # Tree nets
 # ============================================================================
 
-# A tree net can take a tap when no clock gate lies between it and the
-# clock port. Returns {net x y arrival} for the output of every such
+# A tree net can take a tap when no clock gate or other tap lies between
+# it and the clock port. Returns {net x y arrival} for the output of every such
 # buffer, in microns and ps.
 proc free_tree_nets {clock_port} {
     set block [ord::get_db_block]
@@ -91,6 +91,11 @@ proc free_tree_nets {clock_port} {
                 set inst [$iterm getInst]
                 set master [$inst getMaster]
                 if {![regexp {^(BUF|INV)} [$master getName]]} {
+                    continue
+                }
+
+                # A tap must never feed another tap, or its own input
+                if {[string match *clock_tap* [$inst getName]]} {
                     continue
                 }
                 foreach output [$inst getITerms] {

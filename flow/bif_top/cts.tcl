@@ -1,0 +1,194 @@
+# ============================================================================
+# cts.tcl  bif_top clock tree, partition and bank taps, repair
+# ============================================================================
+
+source flow/common/libraries.tcl
+source flow/common/checks.tcl
+source flow/common/clocks.tcl
+source flow/common/reports.tcl
+source flow/bif_top/config.tcl
+source flow/bif_top/latency.tcl
+
+set_thread_count 4
+set results build/$level
+
+# ============================================================================
+# Placement and constraints
+# ============================================================================
+
+read_physical_views [list $bank_lef $partition_lef]
+read_corner_views $corners [list $bank_lib $partition_lib]
+read_db $results/2_place.odb
+
+set ::clock_tree_built 0
+read_constraints_strictly $::env(SDC)
+set_layout_defaults
+set_wire_rc -clock -layer $clock_rc_layer
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The banks are kept off the tree, which would balance them with the
+# registers. The partitions stay on it, so that the tree builds the
+# registers' latency for their views' late clock tree path, and are
+# tapped again afterwards by the middle of it.
+set partitions {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $partition} {
+        lappend partitions [$inst getName]
+    }
+}
+set partitions [lsort -dictionary $partitions]
+set banks [detach_macro_clocks $bank_master $bank_clock_pin]
+
+clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -max_skew $clock_skew
+estimate_parasitics -placement
+
+# ============================================================================
+# Partition and bank taps
+# ============================================================================
+
+# Taps are timed at the slow corner. A partition leads its port registers
+# by its own insertion delay, read from the view at a tap's typical slew.
+set arrival_scene [lindex $corners 0]
+lassign [view_clock_latency $partition_lib $partition_pin 20.0] view_early view_late partition_lead
+puts [format "partition insertion delay from the view: %.1f to %.1f ps, middle %.1f ps" \
+    $view_early $view_late $partition_lead]
+
+set partition_taps [add_macro_taps $partitions $partition_pin clk $tap_buffer $partition_reach $partition_lead $tap_delay]
+
+# The tap names restart at each call, so the partitions' taps are renamed
+# before the banks get theirs
+set block [ord::get_db_block]
+set renamed {}
+foreach tap $partition_taps {
+    set buffer [$block findInst [lindex $tap 1]]
+    set name [string map {sram_ partition_} [lindex $tap 1]]
+    $buffer rename $name
+    [[$buffer findITerm Y] getNet] rename [string map {_tap ""} $name]
+    lappend renamed [lreplace $tap 1 1 $name]
+}
+set partition_taps $renamed
+set bank_taps [add_macro_taps $banks $bank_clock_pin clk $tap_buffer $tap_reach $bank_lead $tap_delay]
+
+global_connect
+detailed_placement
+
+# A tap's own delay follows the length of its input wire, so a tap can
+# swing between two nets from round to round. Each tap keeps the net and
+# master of the round that measured it nearest its target.
+proc measure_taps {taps clock_pin best} {
+    set block [ord::get_db_block]
+    foreach tap $taps {
+        lassign $tap name buffer_name pin_x pin_y target
+        set buffer [$block findInst $buffer_name]
+        set miss [expr {abs([clock_arrival [get_pins $name/$clock_pin]] - $target)}]
+        if {![dict exists $best $buffer_name] || $miss < [lindex [dict get $best $buffer_name] 0]} {
+            dict set best $buffer_name [list $miss [[$buffer findITerm A] getNet] [$buffer getMaster]]
+        }
+    }
+    return $best
+}
+
+proc restore_taps {best} {
+    set block [ord::get_db_block]
+    dict for {buffer_name kept} $best {
+        lassign $kept miss net master
+        set buffer [$block findInst $buffer_name]
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne $net} {
+            $input disconnect
+            $input connect $net
+        }
+        $buffer swapMaster $master
+        puts [format "tap %-24s kept on %-24s %-22s miss %5.1f ps" $buffer_name [$net getName] [$master getName] $miss]
+    }
+}
+
+set best {}
+for {set round 0} {$round < $tap_rounds} {incr round} {
+    estimate_parasitics -placement
+    set best [measure_taps $partition_taps $partition_pin $best]
+    set best [measure_taps $bank_taps $bank_clock_pin $best]
+    set miss [tune_macro_taps $partition_taps $partition_pin clk $partition_reach $tap_masters $tap_tolerance]
+    set miss [expr {max($miss, [tune_macro_taps $bank_taps $bank_clock_pin clk $tap_reach $tap_masters $tap_tolerance])}]
+    puts "tap round $round, largest predicted miss [format %.1f $miss] ps"
+}
+estimate_parasitics -placement
+set best [measure_taps $partition_taps $partition_pin $best]
+set best [measure_taps $bank_taps $bank_clock_pin $best]
+restore_taps $best
+
+# The partitions' first nets may now drive nothing
+set removed 0
+set block [ord::get_db_block]
+while 1 {
+    set idle {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+            lappend idle $inst
+        }
+    }
+    if {$idle eq {}} {
+        break
+    }
+    foreach inst $idle {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+        incr removed
+    }
+}
+puts "idle clock buffers removed: $removed"
+
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# Constraints on the built tree
+# ============================================================================
+
+set ::clock_tree_built 1
+read_constraints_strictly $::env(SDC)
+
+# Unread register-port inputs (the byte address bits, the top write data
+# bits and the enable) count as unconstrained endpoints once their delay
+# names a reference pin. Anything else stops the flow.
+if {![check_setup -verbose -no_clock -generated_clocks -loops]} {
+    error "unclocked endpoints, generated clocks or loops"
+}
+foreach port [get_ports -filter "direction == input"] {
+    set net [[ord::get_db_block] findNet [get_full_name $port]]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+        puts "unread input [get_full_name $port]"
+    }
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement
+check_macros
+
+# ============================================================================
+# Results
+# ============================================================================
+
+estimate_parasitics -placement
+report_stage $results/reports/3_cts
+report_clock_skew > $results/reports/3_cts.skew
+
+write_db  $results/3_cts.odb
+write_def $results/3_cts.def

@@ -1,0 +1,67 @@
+# ============================================================================
+# eco.tcl  bif_top last repairs on the routed layout
+# ============================================================================
+
+source flow/common/libraries.tcl
+source flow/common/checks.tcl
+source flow/common/eco.tcl
+source flow/common/reports.tcl
+source flow/bif_top/config.tcl
+source flow/bif_top/constraints.tcl
+
+set_thread_count 4
+set results build/$level
+
+# ============================================================================
+# Routed layout
+# ============================================================================
+
+read_physical_views [list $bank_lef $partition_lef]
+read_corner_views $corners [list $bank_lib $partition_lib]
+read_db $results/4_route.odb
+
+set ::clock_tree_built 1
+read_top_constraints $::env(SDC)
+set_layout_defaults
+extract_for_timing $results/parasitics/5_eco_before.spef
+
+# ============================================================================
+# Findings
+# ============================================================================
+
+set findings [eco_findings]
+puts "ECO findings: $findings"
+
+# ============================================================================
+# Repair round
+# ============================================================================
+
+# Only a layout with something to repair is changed, so that a clean one
+# passes through with its wires untouched
+if {[eco_total $findings] > 0} {
+    set record [placement_record]
+
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup
+    repair_timing -hold -hold_margin $hold_margin
+    repair_antennas -iterations $antenna_rounds
+    detailed_placement
+    puts "nets cleared for rerouting: [clear_changed_wires $record]"
+    global_route -end_incremental
+
+    detailed_route -output_drc $results/reports/5_eco.drc -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    global_connect
+    check_placement
+
+    extract_for_timing $results/parasitics/5_eco.spef
+    puts "ECO findings after the round: [eco_findings]"
+}
+
+# ============================================================================
+# Results
+# ============================================================================
+
+report_stage $results/reports/5_eco
+write_db  $results/5_eco.odb
+write_def $results/5_eco.def
