@@ -149,8 +149,9 @@ still open.
      - Hold is met at the clock tree by a 50 ps offset on each SRAM's clock
        branch, with the sign corrected by DR-13. Remaining hold buffers are
        counted in the unit sizes.
-     - run records of the first clock tree at both levels, hold at FF in
-       sign-off, flat timing (the clock tree is not built yet)
+     - run record of the partition's clock tree (run 004: 2,629 hold
+       buffers, none on SRAM inputs), hold at FF in sign-off; the top's
+       tree and flat timing are still open
    * - DR-13
      - SRAM clock delay sign. The fix of DR-12 fed each SRAM clock 50 ps after
        its port registers. With the clock late, data launched at 0 ps must
@@ -161,8 +162,10 @@ still open.
      - Each SRAM clock pin is fed about 50 ps before its port registers from
        an earlier tap on the tree. The 50 ps comes out of the setup slack of
        the SRAM inputs, whose port registers stand beside the bank.
-     - run record of the first clock tree, hold at FF in sign-off, flat
-       timing (the clock tree is not built yet)
+     - run record of the partition's clock tree (run 004: the SRAMs are
+       clocked 30 to 48 ps before their port registers at SS, and no SRAM
+       input fails hold), hold at FF in sign-off; the top's banks and flat
+       timing are still open
    * - DR-14
      - ``ENABLE`` cleared in mid-sweep. Holding ``rin_ready`` low while
        ``ENABLE`` is clear stops a sweep part-way through its active phase
