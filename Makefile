@@ -265,3 +265,11 @@ ci:
 	$(MAKE) views-beam_group synth-bif_top
 	signoff run signoff/beam_group.toml --early $(BG)/2_place.def --out $(CI)/early_beam_group
 	signoff run signoff/bif_top.toml --early $(TOP)/synth/bif_top.v --out $(CI)/early_bif_top
+
+# ============================================================================
+# Sign-off inputs
+# ============================================================================
+
+# Bump feed points of the top's grid, from its floorplan
+signoff/bif_top.feeds.toml: $(TOP)/1_floorplan.odb scripts/supply_feeds.tcl
+	DEF=$(TOP)/1_floorplan.def TOML=$@ openroad -exit scripts/supply_feeds.tcl > $(TOP)/logs/supply_feeds.log 2>&1

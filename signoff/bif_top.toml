@@ -2,7 +2,7 @@
 # bif_top.toml  sign-off configuration of the Lacewing-BIF top level
 # ==============================================================================
 
-include = "signoff/bif_top.limits.toml"
+include = ["signoff/bif_top.limits.toml", "signoff/bif_top.feeds.toml"]
 design  = "designs/bif_top.json"
 
 [files]
