@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include checks.mk
+include flat.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 
