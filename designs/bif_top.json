@@ -78,7 +78,8 @@
   "model": "model/bif_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "beam_group"
   ],
   "platform": "asap7",
   "flow": {

@@ -30,6 +30,10 @@ module bif_tb;
     // may end either way.
     localparam real CROSSING_GRACE = 30.0;
 
+    // An access that starts within three pclk cycles after a core reset ends
+    // may still fail, with no effect.
+    localparam real RESET_WINDOW   = 3.0 * PCLK_PERIOD;
+
     localparam int A_CTRL          = 'h000;
     localparam int A_STATUS        = 'h004;
     localparam int A_SWEEP_LEN     = 'h008;
@@ -59,6 +63,11 @@ module bif_tb;
     localparam int REQ_IGNORE      = 1;
     localparam int REQ_UNCOUNTED   = 2;
     localparam int REQ_AMBIGUOUS   = 3;
+
+    localparam int ERR_NEVER       = 0;
+    localparam int ERR_ALWAYS      = 1;
+    localparam int ERR_EITHER      = 2;
+    localparam int ERR_AFTER_RESET = 3;
 
     // ========================================================================
     // Ports and design
@@ -456,8 +465,11 @@ module bif_tb;
         m_mode_staged  = MODE_RESET;
         m_len_commit   = LEN_RESET;
         m_mode_commit  = MODE_RESET;
-        m_active_known = 1'b0;
-        m_facet_known  = 1'b0;
+        m_len_active   = 0;
+        m_mode_active  = 0;
+        m_active_known = 1'b1;
+        m_facet_reg    = 0;
+        m_facet_known  = 1'b1;
         m_prev_len_reg = 0;
         m_prev_cols    = 0;
         m_ignored      = 0;
@@ -1103,21 +1115,32 @@ module bif_tb;
             fail("apb_pready or apb_pslverr high during a register-port reset");
     endfunction
 
-    // 0 forbidden, 1 required, 2 either way, judged against the last core reset
+    // time at which the last core reset ended, or far ahead while it lasts
+    function automatic real core_reset_end();
+        if (!rst_n || core_rise_time < core_fall_time)
+            return 1.0e12;
+        if (core_end_time >= core_rise_time)
+            return core_end_time;
+        return core_rise_time + 2.0 * clk_period;
+    endfunction
+
+    // apb_pslverr of an access, judged against the last core reset
     function automatic int pslverr_expected(input real t_start, input real t_end);
         real reset_from;
         real reset_to;
         if (core_resets == 0)
-            return 0;
+            return ERR_NEVER;
         reset_from = core_fall_time + 2.0 * clk_period;
-        reset_to   = (rst_n && core_rise_time >= core_fall_time) ? core_rise_time + 2.0 * clk_period : 1.0e12;
+        reset_to   = core_reset_end();
         if (t_end < reset_from)
-            return 0;
-        if (t_start > reset_to + clk_period)
-            return 0;
+            return ERR_NEVER;
+        if (t_start > reset_to + RESET_WINDOW)
+            return ERR_NEVER;
+        if (t_start > reset_to)
+            return ERR_AFTER_RESET;
         if (t_start <= reset_to - CROSSING_GRACE && t_end >= reset_from + CROSSING_GRACE)
-            return 1;
-        return 2;
+            return ERR_ALWAYS;
+        return ERR_EITHER;
     endfunction
 
     localparam int CMD_WRITE  = 0;
@@ -1206,17 +1229,17 @@ module bif_tb;
             // response against the model
             apb_rsp_expect = pslverr_expected(last_access_start, last_access_end);
             if (!apb_req_raw) begin
-                if (apb_rsp_expect == 0 && apb_rsp_slverr)
+                if (apb_rsp_expect == ERR_NEVER && apb_rsp_slverr)
                     fail($sformatf("APB %s of 0x%03h ended with apb_pslverr outside a core reset (access %0.1f to %0.1f ns, last core reset pin low %0.1f to %0.1f ns, reset ended %0.1f ns)",
                                    kind, apb_req_addr, last_access_start, last_access_end,
                                    core_fall_time, core_rise_time, core_end_time));
-                if (apb_rsp_expect == 1 && !apb_rsp_slverr)
+                if (apb_rsp_expect == ERR_ALWAYS && !apb_rsp_slverr)
                     fail($sformatf("APB %s of 0x%03h overlapped a core reset but ended without apb_pslverr",
                                    kind, apb_req_addr));
                 if (apb_rsp_slverr && !write && apb_rsp_rdata != 0)
                     fail($sformatf("APB read of 0x%03h with apb_pslverr returned 0x%08h, not zero",
                                    apb_req_addr, apb_rsp_rdata));
-                if (write && !apb_rsp_slverr && apb_rsp_expect == 0)
+                if (write && !apb_rsp_slverr && (apb_rsp_expect == ERR_NEVER || apb_rsp_expect == ERR_AFTER_RESET))
                     model_write(apb_req_addr, apb_req_wdata);
             end
 
@@ -1367,6 +1390,30 @@ module bif_tb;
         while ($realtime + 1.5 * PCLK_PERIOD <= t)
             @(negedge pclk);
     endtask
+
+    // next rising edges, from the clock generators' own arithmetic
+    function automatic real next_clk_rise(input real t);
+        return clk_low + ($floor((t - clk_low) / clk_period + 1.0e-6) + 1.0) * clk_period;
+    endfunction
+
+    function automatic real next_pclk_rise(input real t);
+        real first;
+        first = pclk_phase + PCLK_HALF;
+        return first + ($floor((t - first) / PCLK_PERIOD + 1.0e-6) + 1.0) * PCLK_PERIOD;
+    endfunction
+
+    // setup edge of the first access after resets whose pins rise at time t
+    function automatic real target_edge(input real t, input bit core, input bit port, input bit late);
+        real core_end;
+        real ends;
+        core_end = next_clk_rise(next_clk_rise(t));
+        ends = 0.0;
+        if (core)
+            ends = late ? core_end + RESET_WINDOW : core_end;
+        if (port && next_pclk_rise(next_pclk_rise(t)) > ends)
+            ends = next_pclk_rise(next_pclk_rise(t));
+        return next_pclk_rise(ends);
+    endfunction
 
     // ========================================================================
     // Settings
@@ -1778,6 +1825,7 @@ module bif_tb;
                           MODE_FLUSH | MODE_DIRECTION | (6 << 16), 15 << 16};
         int fractions [7] = '{220, 30, 128, 230, 30, 128, 200};
         int id;
+        int landed;
 
         reset_start(60.0);
         discover_lanes();
@@ -1820,9 +1868,51 @@ module bif_tb;
             else
                 start_sweep(k, id);
         end
+
+        // Every lane of every group serves a beam of its own, and each lane
+        // serves every beam once. Steps are steep in the first half, and
+        // shallow in the second so that the long last sweep never clamps.
+        for (int k = 0; k < 8; k++) begin
+            wait_settled(id);
+            for (int g = 0; g < GROUPS; g++) begin
+                for (int l = 0; l < nlanes; l++) begin
+                    if (k == 0)
+                        set_lane(g, l, (l + k + g) % 8, 1'b1, rand_range(0, 256),
+                                 ((rand_range(0, 1) == 1) ? 1 : -1) * rand_range(50, 4000));
+                    else if (k == 4)
+                        set_lane(g, l, (l + k + g) % 8, 1'b1, rand_range(100, 156),
+                                 ((rand_range(0, 1) == 1) ? 1 : -1) * rand_range(5, 12));
+                    else
+                        reg_write(part_addr(g, 16 + 4 * l), 'h100 | ((l + k + g) % 8));
+                end
+            end
+            if (k < 7)
+                set_mode(rand_range(60, 230), seam_flags(15) | ((k % 2 == 1) ? MODE_DIRECTION : 0));
+            else
+                set_sweep(2048, 40, rand_range(60, 230), seam_flags(15));
+            plan_random_stream();
+            start_window(10 + k, id);
+        end
+
+        // lane steps written while their ramps run act from the next sweep
+        wait_settled(id);
+        landed = 0;
+        for (int g = 0; g < GROUPS; g++) begin
+            for (int l = 0; l < nlanes; l++) begin
+                reg_write(part_addr(g, 18 + 4 * l), -m_lane_step[g][l] & 'hFFFF);
+                if (sw_taken[id] < sw_cols[id])
+                    landed++;
+            end
+        end
+        info($sformatf("%0d lane steps written while the long sweep streamed", landed));
+        if (landed < nlanes)
+            fail("bench: too few lane steps written while the long sweep streamed");
+        set_sweep(96, 40, 128, seam_flags(15) | MODE_DIRECTION);
+        plan_random_stream();
+        start_window(18, id);
         finish_sweeps();
         counters_check();
-        info("stripe start and end in both directions, both passes of the seam lines, lane priority and ramp clamps");
+        info("stripe start and end in both directions, both passes of the seam lines, lane priority and ramp clamps, every lane in use");
     endtask
 
     // ========================================================================
@@ -1880,8 +1970,28 @@ module bif_tb;
         plan_stream(PIX_CONSTANT, 255, 0, -1, 0);
         start_sweep(12, id);
         finish_sweeps();
+
+        // Combined gains next to a rounding step, so that an error of one or
+        // two in the former's sum moves the gain. With an odd facet gain f,
+        // beam gain g = r / f (mod 2048) gives g * f = r (mod 2048).
+        for (int k = 0; k < 4; k++) begin
+            int facet_gain;
+            int inverse;
+            facet_gain = rand_range(1000, 2047) | 1;
+            inverse = 1;
+            while ((inverse * facet_gain) % 2048 != 1)
+                inverse += 2;
+            set_facet_gain(20 + k, facet_gain);
+            for (int b = 0; b < BEAMS; b++)
+                set_beam_gain(b, ((1022 + (b + k) % 4) * inverse) % 2048);
+            set_sweep(64, 24, rand_range(40, 220), (k % 2 == 1) ? MODE_DIRECTION : 0);
+            plan_random_stream();
+            start_sweep(20 + k, id);
+            wait_done(id);
+        end
+        finish_sweeps();
         counters_check();
-        info("beam and facet gains, saturation at 1023, gains changed with beats of the old facet in flight");
+        info("beam and facet gains, saturation at 1023, gains changed with beats of the old facet in flight, gains on rounding steps");
     endtask
 
     // ========================================================================
@@ -1987,12 +2097,15 @@ module bif_tb;
         status_check("after reset");
         reg_check(A_SWEEP_LEN, "SWEEP_LEN");
         reg_check(A_SWEEP_MODE, "SWEEP_MODE");
+        reg_check(A_ACTIVE_LEN, "ACTIVE_LEN");
+        reg_check(A_ACTIVE_MODE, "ACTIVE_MODE");
         reg_check(A_PREV_LEN, "PREV_LEN");
+        reg_check(A_FACET, "FACET");
         counters_check();
         for (int f = 0; f < 32; f++)
             reg_check(A_FACET_GAIN + 4 * f, $sformatf("FACET_GAIN[%0d]", f));
         check_partition_words("after reset");
-        info("reset values checked (ACTIVE_LEN, ACTIVE_MODE and FACET have none)");
+        info("reset values checked");
 
         discover_lanes();
 
@@ -2207,10 +2320,10 @@ module bif_tb;
         pulse_start(5, REQ_UNCOUNTED, "during the core reset");
         #40.0;
         apb_op(1'b1, A_FACET_GAIN + 16, 'h123, data, slverr, expected);
-        if (expected != 1)
+        if (expected != ERR_ALWAYS)
             fail("bench: write during the core reset was not judged as one");
         apb_op(1'b0, A_FACET_GAIN + 16, 0, data, slverr, expected);
-        if (expected != 1)
+        if (expected != ERR_ALWAYS)
             fail("bench: read during the core reset was not judged as one");
         pulse_start(6, REQ_UNCOUNTED, "during the core reset");
         while ($realtime < fall + 300.0)
@@ -2222,8 +2335,12 @@ module bif_tb;
         #0.5;
         core_reset_rise();
         apb_op(1'b1, A_FACET_GAIN + 16, 777, data, slverr, expected);
-        if (last_access_start < core_rise_time + 2.0 * clk_period)
-            fail("bench: first access after the core reset started too early");
+        if (last_access_start < core_reset_end() || last_access_start > core_reset_end() + PCLK_PERIOD)
+            fail("bench: first access after the core reset did not start in the first pclk cycle");
+        if (expected != ERR_AFTER_RESET)
+            fail("bench: first access after the core reset was not judged as one");
+        info($sformatf("write in the first pclk cycle after the core reset ended %s",
+                       slverr ? "with apb_pslverr" : "cleanly"));
         reg_check(A_FACET_GAIN + 16, "FACET_GAIN[4] written in the first cycle after the core reset");
 
         // reset values after the core reset
@@ -2231,11 +2348,31 @@ module bif_tb;
         status_check("after the core reset");
         reg_check(A_SWEEP_LEN, "SWEEP_LEN after the core reset");
         reg_check(A_SWEEP_MODE, "SWEEP_MODE after the core reset");
+        reg_check(A_ACTIVE_LEN, "ACTIVE_LEN after the core reset");
+        reg_check(A_ACTIVE_MODE, "ACTIVE_MODE after the core reset");
         reg_check(A_PREV_LEN, "PREV_LEN after the core reset");
+        reg_check(A_FACET, "FACET after the core reset");
         counters_check();
         reg_check(part_addr(0, 12), "STAGGER[4] after the core reset");
         reg_check(part_addr(3, 9), "STAGGER[25] after the core reset");
         reg_check(part_addr(1, 3), "BEAM_GAIN[11] after the core reset");
+
+        // core reset while idle, then a write in the first cycle after the
+        // register port's window, which must succeed
+        core_reset_fall();
+        #40.0;
+        core_reset_rise();
+        while (core_end_time < 0.0)
+            @(posedge clk);
+        wait_for_setup_edge_after(core_end_time + RESET_WINDOW);
+        apb_op(1'b1, A_FACET_GAIN + 20, 555, data, slverr, expected);
+        if (last_access_start <= core_end_time + RESET_WINDOW
+                || last_access_start > core_end_time + RESET_WINDOW + PCLK_PERIOD)
+            fail("bench: write after the window did not start in its first pclk cycle");
+        if (expected != ERR_NEVER)
+            fail("bench: write after the window was not judged as one that must succeed");
+        reg_check(A_FACET_GAIN + 20, "FACET_GAIN[5] written in the first cycle after the window");
+        reg_check(A_FACET_GAIN + 16, "FACET_GAIN[4] after the second core reset");
 
         // request before ENABLE is set again, then a fresh stripe
         pulse_start(7, REQ_IGNORE, "before ENABLE is set again");
@@ -2339,7 +2476,15 @@ module bif_tb;
         real t_end;
         real t_fall;
         real ends;
+        real after;
         bit  reset_done;
+        bit  late;
+        bit  fell;
+        bit  placed;
+        real planned;
+        bit  write_failed;
+        int  first_cycle [2] = '{0, 0};
+        int  first_failed = 0;
 
         watchdog_ns = 100000.0;
         reset_start(40.0);
@@ -2351,6 +2496,7 @@ module bif_tb;
                 facet      = (kind * 10 + offset) % 32;
                 value      = 'h100 + 16 * kind + offset;
                 reset_done = 1'b0;
+                fell       = 1'b0;
 
                 // reset of 40 ns in cycle 'offset' of a write
                 fork
@@ -2364,6 +2510,7 @@ module bif_tb;
                         if (port_hit)
                             port_reset_fall();
                         t_fall = $realtime;
+                        fell   = 1'b1;
                         #40.0;
                         if (core_hit)
                             core_reset_rise();
@@ -2373,8 +2520,25 @@ module bif_tb;
                     end
                 join_none
                 apb_op(1'b1, A_FACET_GAIN + 4 * facet, value, data, slverr, expected);
+                write_failed = slverr;
                 t_start = last_access_start;
                 t_end   = last_access_end;
+
+                // Read in the first cycle after the reset ends, or, in every
+                // other core reset, in the first cycle after the register
+                // port's window. The request is placed from the planned rise
+                // of the pins, because the setup edge can come before the
+                // bench sees the reset end.
+                late = core_hit && offset % 2 == 1;
+                wait (fell);
+                planned = target_edge(t_fall + 40.0, core_hit, port_hit, late);
+                placed  = planned == target_edge(t_fall + 40.3, core_hit, port_hit, late)
+                          && $realtime < planned - PCLK_HALF - 0.5;
+                if (placed)
+                    #(planned - PCLK_HALF - 0.5 - $realtime);
+                else
+                    wait_for_setup_edge_after(planned - PCLK_PERIOD + 0.1);
+                apb_op(1'b0, A_FACET_GAIN + 4 * facet, 0, data, slverr, expected);
 
                 while (!reset_done || (core_hit && core_end_time < 0.0) || (port_hit && port_end_time < 0.0))
                     @(posedge clk);
@@ -2383,10 +2547,21 @@ module bif_tb;
                     ends = core_end_time;
                 if (port_hit && port_end_time > ends)
                     ends = port_end_time;
-
-                // access in the first cycle after the reset ends
-                wait_for_setup_edge_after(ends);
-                apb_op(1'b0, A_FACET_GAIN + 4 * facet, 0, data, slverr, expected);
+                after = late ? core_end_time + RESET_WINDOW : ends;
+                if (last_access_start > after && last_access_start <= after + PCLK_PERIOD) begin
+                    first_cycle[late]++;
+                    if (slverr)
+                        first_failed++;
+                end else if (placed) begin
+                    fail($sformatf("bench: read after the reset started at %0.1f ns, not in the first pclk cycle after %0.1f ns",
+                                   last_access_start, after));
+                end
+                if (late && expected != ERR_NEVER)
+                    fail("bench: read after the window was not judged as one that must succeed");
+                if (slverr) begin
+                    wait_for_setup_edge_after(core_end_time + RESET_WINDOW);
+                    apb_op(1'b0, A_FACET_GAIN + 4 * facet, 0, data, slverr, expected);
+                end
                 if (slverr)
                     continue;
                 if (!core_hit) begin
@@ -2396,6 +2571,9 @@ module bif_tb;
                 end else if (data != GAIN_UNITY && data != value) begin
                     fail($sformatf("core reset in cycle %0d of a write: FACET_GAIN[%0d] read %0d, expected %0d or %0d",
                                    offset, facet, data, GAIN_UNITY, value));
+                end else if (data == value && write_failed) begin
+                    fail($sformatf("core reset in cycle %0d of a write: the write ended with apb_pslverr but took effect",
+                                   offset));
                 end else if (data == value && t_end < t_fall + 2.0 * clk_period) begin
                     fail($sformatf("core reset in cycle %0d of a write: FACET_GAIN[%0d] kept a value written before the reset",
                                    offset, facet));
@@ -2404,7 +2582,10 @@ module bif_tb;
                 wait_cycles(4);
             end
         end
-        info("resets of 40 ns, core, register port and both, in each cycle of a write, with a read in the first cycle after");
+        info($sformatf("resets of 40 ns, core, register port and both, in each cycle of a write, %0d reads in the first cycle after a reset (%0d with apb_pslverr) and %0d after the window",
+                       first_cycle[0], first_failed, first_cycle[1]));
+        if (first_cycle[0] < 5 || first_cycle[1] < 5)
+            fail("bench: too few reads in the first cycle after a reset or after the window");
 
         // the block still runs sweeps
         set_sweep(64, 16, 128, MODE_FIRST);
