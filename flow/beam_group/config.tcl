@@ -49,6 +49,9 @@ set west_ports {
 set north_layer     M5
 set north_first     1.44
 set north_step      0.24
+
+# M5 spacing to a strap wider than 0.025 um
+set north_clearance 0.072
 set north_ports {
     code_strobe code_data*
 }

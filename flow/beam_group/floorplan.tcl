@@ -82,8 +82,7 @@ puts "taps added to bare rows: [add_missing_taps $tap_master]"
 # Pins
 # ============================================================================
 
-place_port_row $west_ports  west  $west_layer  $west_first  $west_step
-place_port_row $north_ports north $north_layer $north_first $north_step
+place_port_row $west_ports west $west_layer $west_first $west_step
 
 # ============================================================================
 # Power grid
@@ -91,6 +90,14 @@ place_port_row $north_ports north $north_layer $north_first $north_step
 
 source flow/beam_group/grid.tcl
 check_supplies {VDD VSS}
+
+# ============================================================================
+# Code pins
+# ============================================================================
+
+# The code pins share M5 with the supply straps, so they are placed after
+# the grid on tracks clear of the straps' spacing
+place_port_row_clear $north_ports north $north_layer $north_first $north_step $north_clearance
 
 # ============================================================================
 # Routing layers

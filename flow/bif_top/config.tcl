@@ -128,7 +128,10 @@ set fill_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_S
 # Placement
 # ============================================================================
 
-set place_density   0.55
+# The middle band fills to the target density at placement, and the tree
+# and the repairs at global route add a further fifth of its cells there.
+# At 0.55 its routing overflowed before and after those repairs.
+set place_density   0.40
 set scan_chains     9
 set core_chains     8
 set scan_band       5.4

@@ -152,6 +152,26 @@ foreach lower $copies {
     }
 }
 
+# The strip between the backs of the two bank pairs in each row goes the
+# same way. The banks close M1 to M4 on both sides of it, so the wires of
+# cells placed there cross the banks on M6 alone, and its edges overflowed.
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_master} {
+        lappend banks $inst
+    }
+}
+foreach left $banks {
+    foreach right $banks {
+        set left_box [$left getBBox]
+        set right_box [$right getBBox]
+        if {[$left getOrient] eq "R0" && [$right getOrient] eq "MY" &&
+            [$left_box yMin] == [$right_box yMin] && [$left_box xMax] < [$right_box xMin]} {
+            lappend channels [list [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax]]
+        }
+    }
+}
+
 set removed 0
 foreach channel $channels {
     lassign $channel x0 y0 x1 y1
@@ -179,7 +199,7 @@ foreach channel $channels {
         incr removed
     }
 }
-puts "row pieces cut at the channels: $removed"
+puts "row pieces cut at the channels and between the bank pairs: $removed"
 
 # ============================================================================
 # Taps

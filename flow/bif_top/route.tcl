@@ -148,12 +148,28 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $results/reports/4_route.congestion
+file delete $results/reports/4_groute.congestion
+global_route -end_incremental -congestion_report_file $results/reports/4_groute.congestion
 
 estimate_parasitics -global_routing
 check_placement
 report_stage $results/reports/4_groute
 demand_report $results/reports/4_groute.demand
+
+# The incremental route writes no table, so its overflow is summed from
+# the congestion report, which lists every gcell edge over capacity
+set overflow 0
+if {[file exists $results/reports/4_groute.congestion]} {
+    set file [open $results/reports/4_groute.congestion]
+    foreach {-> count} [regexp -all -inline {congestion:(\d+)} [read $file]] {
+        incr overflow $count
+    }
+    close $file
+}
+puts "global route overflow after repair: $overflow"
+if {$overflow > 0} {
+    error "global route after repair left an overflow of $overflow, see $results/reports/4_groute.congestion"
+}
 
 set wns [worst_slack -max]
 if {$wns < $route_wns_floor} {
