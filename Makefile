@@ -13,7 +13,7 @@ TOP := build/bif_top
 
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 
-.PHONY: all ci ci-flow pictures check-floorplan clock-reports \
+.PHONY: all ci signoff ci-flow pictures check-floorplan clock-reports \
         synth-beam_group floorplan-beam_group place-beam_group views-beam_group \
         cts-beam_group route-beam_group eco-beam_group final-beam_group \
         synth-bif_top floorplan-bif_top place-bif_top cts-bif_top route-bif_top eco-bif_top final-bif_top \
@@ -274,3 +274,25 @@ ci:
 # Bump feed points of the top's grid, from its floorplan
 signoff/bif_top.feeds.toml: $(TOP)/1_floorplan.odb scripts/supply_feeds.tcl
 	DEF=$(TOP)/1_floorplan.def TOML=$@ openroad -exit scripts/supply_feeds.tcl > $(TOP)/logs/supply_feeds.log 2>&1
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Every level from its sources to GDS, the sign-off command at both levels
+# and the project's own checks. All of them run, and the target fails if
+# any of them failed.
+SIGNOFF_JOBS ?= 8
+
+signoff:
+	$(MAKE) final-beam_group views-beam_group final-bif_top signoff/bif_top.feeds.toml
+	@failed=""; \
+	signoff run signoff/beam_group.toml -j $(SIGNOFF_JOBS) || failed="$$failed beam_group"; \
+	signoff run signoff/bif_top.toml -j $(SIGNOFF_JOBS) || failed="$$failed bif_top"; \
+	$(MAKE) -k checks PARTITION_NETLIST=$(BG)/final.v TOP_NETLIST=$(TOP)/final.v || failed="$$failed checks"; \
+	$(MAKE) latency || failed="$$failed latency"; \
+	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
+	$(MAKE) ir-split || failed="$$failed ir-split"; \
+	$(MAKE) check-floorplan || failed="$$failed floorplan"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
