@@ -13,6 +13,9 @@ PNR     = laypnr -threads $(THREADS) -no_splash -exit
 SIM     = poppy sim --threads $(THREADS)
 EQCHECK = tools/eqcheck/run.sh
 
+# Layout settings that only laypnr has, read by the top's stages
+export LAYOUT_HOOK = tools/hooks/layout.tcl
+
 # ============================================================================
 # Synthesis
 # ============================================================================
