@@ -178,3 +178,12 @@ set block_orientations {}
 dict for {name place} $partition_places {
     dict set block_orientations $name [lindex $place 2]
 }
+
+# ============================================================================
+# Layout tool settings
+# ============================================================================
+
+# Settings that have no OpenROAD command are kept with the tools
+if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+    source $::env(LAYOUT_HOOK)
+}
