@@ -259,8 +259,8 @@ CI := build/ci
 ci:
 	python3 -m pytest -q model
 	$(MAKE) latency
-	signoff run signoff/beam_group.toml --only lock,design,bench --out $(CI)/beam_group
-	signoff run signoff/bif_top.toml --only lock,design,bench --out $(CI)/bif_top
+	signoff run signoff/beam_group.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/beam_group
+	signoff run signoff/bif_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/bif_top
 	$(MAKE) ci-flow
 	$(MAKE) eqcheck EQ_LEVEL=beam_group EQ_NETLIST=$(BG)/2_place.v EQ_WORK=$(CI)/eq_beam_group
 	$(MAKE) views-beam_group synth-bif_top
