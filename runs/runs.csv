@@ -9,3 +9,4 @@ pl-3,bif_top,placement,65ea3d4,080104e,57.1,0,,,,17004,,13.0,1.5,003-top-placeme
 pl-4,bif_top,placement,65ea3d4,048f535+,64.1,0,,,,16788,2959.4,12.9,2.2,003-top-placement
 rt-1,beam_group,final,65ea3d4,a7b8f46,54.2,0,4.5,0,0,18946,,59.6,1.3,004-partition-route
 rt-2,beam_group,final,65ea3d4,f95a6fd,51.8,0,18.9,0,0,19000,3092.3,59.6,1.8,005-partition-ir
+so-1,beam_group,signoff,f9afa18,f9afa18,58.9,0,6.9,0,0,,3076,59.3,,006-partition-signoff

@@ -1,0 +1,14 @@
+name,figure,value
+beam_group,bench_codes_per_cycle,32
+beam_group,cell_area_um2,3076
+beam_group,core_area_um2,10805.6
+beam_group,die_area_um2,10805.6
+beam_group,excepted_endpoints,0
+beam_group,exceptions,2
+beam_group,hold_slack_ns,0.006899
+beam_group,period_ns,0.941
+beam_group,power_mw,51.8854
+beam_group,setup_slack_ns,0.058897
+beam_group,synth_cells,15379
+beam_group,timed_endpoints,21144
+beam_group,wire_length_um,117143
