@@ -266,7 +266,7 @@ ci:
 	$(MAKE) views-beam_group synth-bif_top
 	signoff run signoff/beam_group.toml --early $(BG)/2_place.def --out $(CI)/early_beam_group
 	signoff run signoff/bif_top.toml --early $(TOP)/synth/bif_top.v --out $(CI)/early_bif_top
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 9 passed, 0 failed"
 
 # ============================================================================
 # Sign-off inputs
