@@ -100,3 +100,58 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+# Reset pins, each through a two-stage synchronizer in its own domain
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1"]
+reason = "asynchronous core reset pin"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_port_reset.stage1"]
+reason = "asynchronous register-port reset pin"
+
+# The register port sees the core's reset state through its own synchronizer
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage2"]
+reason = "synchronized core reset, taken again on pclk to refuse accesses"
+
+# Four-phase handshake of the APB bridge
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.acknowledge", "u_apb_bridge.request"]
+reason = "request and acknowledge levels of the four-phase handshake"
+
+# Address, write data and read data are held for the whole handshake
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.held_address", "u_apb_bridge.held_wdata", "u_apb_bridge.held_write"]
+reason = "held on pclk while the request is high, used on clk after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_block.access_rdata"]
+to     = ["u_apb_bridge.read_data"]
+reason = "held on clk while the acknowledge is high, taken on pclk after the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "no register has bits 31 to 28, which read zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned and at most 28 bits wide, and an access starts on apb_psel alone"
