@@ -223,8 +223,9 @@ check-floorplan-beam_group: $(BG)/2_place.odb
 	    > $(BG)/logs/check_floorplan.log 2>&1 || (grep -E "^(PASS|FAIL)|passed" $(BG)/logs/check_floorplan.log; exit 1)
 	@grep -E "^(PASS|FAIL)|passed" $(BG)/logs/check_floorplan.log
 
-check-floorplan-bif_top: $(TOP)/2_place.odb
-	LEVEL=bif_top DEF=$(TOP)/2_place.def openroad -exit scripts/check_floorplan.tcl \
+# The top is checked as routed and filled
+check-floorplan-bif_top: $(TOP)/final.def
+	LEVEL=bif_top DEF=$(TOP)/final.def openroad -exit scripts/check_floorplan.tcl \
 	    > $(TOP)/logs/check_floorplan.log 2>&1 || (grep -E "^(PASS|FAIL)|passed" $(TOP)/logs/check_floorplan.log; exit 1)
 	@grep -E "^(PASS|FAIL)|passed" $(TOP)/logs/check_floorplan.log
 

@@ -10,3 +10,5 @@ pl-4,bif_top,placement,65ea3d4,048f535+,64.1,0,,,,16788,2959.4,12.9,2.2,003-top-
 rt-1,beam_group,final,65ea3d4,a7b8f46,54.2,0,4.5,0,0,18946,,59.6,1.3,004-partition-route
 rt-2,beam_group,final,65ea3d4,f95a6fd,51.8,0,18.9,0,0,19000,3092.3,59.6,1.8,005-partition-ir
 so-1,beam_group,signoff,f9afa18,f9afa18,58.9,0,6.9,0,0,,3076,59.3,,006-partition-signoff
+rt-3,bif_top,global route,65ea3d4,23f59bc+,58.7,0,6.5,1,,18948,3173.3,13.8,1.6,007-top-route
+rt-4,bif_top,final,65ea3d4,23f59bc+,64.8,0,2.7,0,0,18920,3185.1,13.9,2.4,007-top-route

@@ -30,7 +30,7 @@ proc um {value} {
 # Utilization
 # ============================================================================
 
-# Standard cells without taps over the core less the macros
+# Standard cells without taps and fill over the core less the macros
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$inst isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
         set cell_area [expr {$cell_area + $area}]
     }
 }

@@ -149,13 +149,20 @@ set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_skew      30.0
 
 # The partitions are tapped again after the tree so that their registers,
-# by the middle of their view's clock tree path, meet the top's registers.
-# The banks lead their port registers like the partition's SRAMs. Both are
+# by the middle of their view's clock tree path, meet the top's registers,
 # timed at SS. The tree's branches at the partitions' arrival stand up to
 # 100 um from their clock pins, which the partitions' reach allows.
-set partition_pin   clk
-set bank_clock_pin  clk
-set bank_lead       50.0
+set partition_pin     clk
+set partition_corner  SS
+
+# The banks lead their port registers like the partition's SRAMs. The lead
+# is set at FF, where the SRAMs' 50 ps hold time is hardest to meet. Set at
+# SS, it came out at -7 ps at FF, and 570 write data pins took hold buffers.
+set bank_clock_pin    clk
+set bank_lead         50.0
+set bank_corner       FF
+
+# Tap cells
 set tap_masters     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
                      BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set tap_buffer      BUFx8_ASAP7_75t_L
@@ -166,6 +173,14 @@ set tap_tolerance   5.0
 set tap_rounds      6
 
 set hold_margin     5.0
+
+# Hold is padded with a margin on placement estimates only. On global
+# routes every endpoint already met hold, yet the repair padded about
+# 1,200 scan, ingress and partition input endpoints that met it narrowly,
+# with 1,700 to 2,100 buffers, and the channel mouths overflowed. A margin
+# just below zero leaves those out, so from global route on the clock
+# uncertainty of 8 ps is the hold margin.
+set route_hold_margin -0.1
 
 # ============================================================================
 # Checks
@@ -183,7 +198,10 @@ dict for {name place} $partition_places {
 # Layout tool settings
 # ============================================================================
 
-# Settings that have no OpenROAD command are kept with the tools
-if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
-    source $::env(LAYOUT_HOOK)
+# Settings that have no OpenROAD command are kept with the tools. They
+# act on a loaded design, so every stage applies them after reading it.
+proc apply_layout_hook {} {
+    if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+        uplevel #0 [list source $::env(LAYOUT_HOOK)]
+    }
 }

@@ -19,6 +19,7 @@ set results build/$level
 read_physical_views [list $bank_lef $partition_lef]
 read_corner_views $corners [list $bank_lib $partition_lib]
 read_db $results/2_place.odb
+apply_layout_hook
 
 set ::clock_tree_built 0
 read_constraints_strictly $::env(SDC)
@@ -49,9 +50,9 @@ estimate_parasitics -placement
 # Partition and bank taps
 # ============================================================================
 
-# Taps are timed at the slow corner. A partition leads its port registers
-# by its own insertion delay, read from the view at a tap's typical slew.
-set arrival_scene [lindex $corners 0]
+# A partition leads its port registers by its own insertion delay, read
+# from the view at a tap's typical slew, and is timed at the slow corner
+set arrival_scene $partition_corner
 lassign [view_clock_latency $partition_lib $partition_pin 20.0] view_early view_late partition_lead
 puts [format "partition insertion delay from the view: %.1f to %.1f ps, middle %.1f ps" \
     $view_early $view_late $partition_lead]
@@ -70,6 +71,8 @@ foreach tap $partition_taps {
     lappend renamed [lreplace $tap 1 1 $name]
 }
 set partition_taps $renamed
+
+set arrival_scene $bank_corner
 set bank_taps [add_macro_taps $banks $bank_clock_pin clk $tap_buffer $tap_reach $bank_lead $tap_delay]
 
 global_connect
@@ -109,14 +112,20 @@ proc restore_taps {best} {
 set best {}
 for {set round 0} {$round < $tap_rounds} {incr round} {
     estimate_parasitics -placement
+    set arrival_scene $partition_corner
     set best [measure_taps $partition_taps $partition_pin $best]
+    set arrival_scene $bank_corner
     set best [measure_taps $bank_taps $bank_clock_pin $best]
+    set arrival_scene $partition_corner
     set miss [tune_macro_taps $partition_taps $partition_pin clk $partition_reach $tap_masters $tap_tolerance]
+    set arrival_scene $bank_corner
     set miss [expr {max($miss, [tune_macro_taps $bank_taps $bank_clock_pin clk $tap_reach $tap_masters $tap_tolerance])}]
     puts "tap round $round, largest predicted miss [format %.1f $miss] ps"
 }
 estimate_parasitics -placement
+set arrival_scene $partition_corner
 set best [measure_taps $partition_taps $partition_pin $best]
+set arrival_scene $bank_corner
 set best [measure_taps $bank_taps $bank_clock_pin $best]
 restore_taps $best
 

@@ -19,6 +19,7 @@ set results build/$level
 read_physical_views [list $bank_lef $partition_lef]
 read_corner_views $corners [list $bank_lib $partition_lib]
 read_db $results/4_route.odb
+apply_layout_hook
 
 set ::clock_tree_built 1
 read_top_constraints $::env(SDC)
@@ -44,7 +45,7 @@ if {[eco_total $findings] > 0} {
     global_route -start_incremental
     repair_design
     repair_timing -setup
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $route_hold_margin
     repair_antennas -iterations $antenna_rounds
     detailed_placement
     puts "nets cleared for rerouting: [clear_changed_wires $record]"

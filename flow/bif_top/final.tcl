@@ -14,6 +14,7 @@ set results build/$level
 read_physical_views [list $bank_lef $partition_lef]
 read_timing_views SS [list $bank_lib $partition_lib]
 read_db $results/5_eco.odb
+apply_layout_hook
 
 set ::clock_tree_built 1
 read_top_constraints $::env(SDC)

@@ -20,6 +20,7 @@ read_physical_views [list $bank_lef $partition_lef]
 read_timing_views SS [list $bank_lib $partition_lib]
 read_verilog $::env(NETLIST)
 link_design $level
+apply_layout_hook
 
 # ============================================================================
 # Outline
@@ -152,6 +153,7 @@ foreach lower $copies {
     }
 }
 
+
 # The strip between the backs of the two bank pairs in each row goes the
 # same way. The banks close M1 to M4 on both sides of it, so the wires of
 # cells placed there cross the banks on M6 alone, and its edges overflowed.
@@ -200,6 +202,67 @@ foreach channel $channels {
     }
 }
 puts "row pieces cut at the channels and between the bank pairs: $removed"
+
+# ============================================================================
+# Bank registers
+# ============================================================================
+
+# Each bank's port, write and read registers and the gates on its pins
+# are held in the pin channel that its pins face, one region for the two
+# banks of a pair. Left free, the placer spread them into the other pair's
+# channel and the middle band, and their wires crossed the banks on M6
+# near the pin edges, where global routing overflowed.
+set pin_channels {}
+foreach inst $banks {
+    set box [$inst getBBox]
+    set gap [ord::microns_to_dbu $pin_channel]
+    if {[$inst getOrient] eq "MY"} {
+        set x0 [$box xMax]
+    } else {
+        set x0 [expr {[$box xMin] - $gap}]
+    }
+    dict lappend pin_channels [list $x0 [$box yMin] [expr {$x0 + $gap}] [$box yMax]] $inst
+}
+
+# Registers of the wrapper by name, and the gates on the macro's own pins
+proc bank_cells {macro} {
+    set block [ord::get_db_block]
+    set wrapper [string map {u_sram.u_macro ""} [$macro getName]]
+    set cells {}
+    foreach cell [$block getInsts] {
+        if {![$cell isBlock] && [string first $wrapper [$cell getName]] == 0} {
+            dict set cells [$cell getName] $cell
+        }
+    }
+    foreach pin [$macro getITerms] {
+        set net [$pin getNet]
+        if {[$pin getSigType] ne "SIGNAL" || $net eq "NULL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {![$cell isBlock]} {
+                dict set cells [$cell getName] $cell
+            }
+        }
+    }
+    dict values $cells
+}
+
+set held 0
+set index 0
+dict for {channel macros} $pin_channels {
+    set region [odb::dbRegion_create $block "bank_channel_$index"]
+    odb::dbBox_create $region {*}$channel
+    foreach macro $macros {
+        foreach cell [bank_cells $macro] {
+            $region addInst $cell
+            incr held
+        }
+    }
+    incr index
+}
+puts "bank cells held in their pin channels: $held"
 
 # ============================================================================
 # Taps

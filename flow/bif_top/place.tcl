@@ -18,6 +18,7 @@ set results build/$level
 read_physical_views [list $bank_lef $partition_lef]
 read_timing_views SS [list $bank_lib $partition_lib]
 read_db $results/1_floorplan.odb
+apply_layout_hook
 
 set ::clock_tree_built 0
 read_constraints_strictly $::env(SDC)

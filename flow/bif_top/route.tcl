@@ -18,6 +18,7 @@ set results build/$level
 read_physical_views [list $bank_lef $partition_lef]
 read_corner_views $corners [list $bank_lib $partition_lib]
 read_db $results/3_cts.odb
+apply_layout_hook
 
 set ::clock_tree_built 1
 read_top_constraints $::env(SDC)
@@ -146,7 +147,7 @@ repair_antennas -iterations $antenna_rounds
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 file delete $results/reports/4_groute.congestion
 global_route -end_incremental -congestion_report_file $results/reports/4_groute.congestion
@@ -167,9 +168,12 @@ if {[file exists $results/reports/4_groute.congestion]} {
     close $file
 }
 puts "global route overflow after repair: $overflow"
-if {$overflow > 0} {
-    error "global route after repair left an overflow of $overflow, see $results/reports/4_groute.congestion"
-}
+
+# Only the first route is held to no overflow. Each code pin of the east
+# partitions drives at most 23 fF and needs a buffer near it, which can only
+# stand in the rows at the east channel mouth, so these nets turn back
+# through the mouth. The route after repair may use part of the
+# adjustment's reserve there, and the detailed route below decides.
 
 set wns [worst_slack -max]
 if {$wns < $route_wns_floor} {
@@ -189,6 +193,14 @@ check_antennas -report_file $results/reports/4_route.antenna
 
 write_db  $results/4_route.odb
 write_def $results/4_route.def
+
+set file [open $results/reports/4_route.drc]
+set violations [regexp -all {violation type:} [read $file]]
+close $file
+puts "detailed route violations: $violations"
+if {$violations > 0} {
+    error "detailed route left $violations violations, see $results/reports/4_route.drc"
+}
 
 extract_for_timing $results/parasitics/4_route.spef
 report_stage $results/reports/4_route
