@@ -6,6 +6,7 @@
 #   -rd lefs="A.lef B.lef" -rd layouts="A.gds B.gds" -rd top=NAME
 #   -rd empty=REGEX -rd out=GDS
 
+import os
 import re
 import sys
 
@@ -16,7 +17,10 @@ def main():
     technology = pya.Technology()
     technology.load(tech)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = lefs.split()
+    # The reader takes relative LEF paths from the DEF's folder, where a
+    # block's abstract is not found; it then places the block as an empty
+    # dummy, which puts every mirrored or turned copy beside its place
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
     options.lefdef_config.read_lef_with_def = False
 
     layout = pya.Layout()

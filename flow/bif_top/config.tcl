@@ -88,13 +88,16 @@ set tap_distance    25
 # ============================================================================
 
 # M7 meets the partitions' M6 straps and the banks' M4 bars. M8 and M9
-# carry the supply from the bumps, 50 um apart.
+# carry the supply from the bumps, 50 um apart. With M7 at 10.8 um and M8
+# at 25 um the static drop reached 3.4% over the partitions, against the
+# top's 2.5% share; halving both pitches doubles the vias into each
+# partition and brought it to 1.8%.
 set rail_width      0.018
 set m7_width        0.544
-set m7_pitch        10.8
+set m7_pitch        5.4
 set m7_offset       3.0
 set m8_width        1.6
-set m8_pitch        25.0
+set m8_pitch        12.5
 set m8_offset       6.0
 set m9_width        1.6
 set m9_pitch        25.0

@@ -52,17 +52,18 @@ proc distance {a b} {
     expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}
 }
 
-# Chains 0 to 7 run from scan_in through a share of the top's clk flops
-# into partition chain j of u_group(k/2), whose scan_out is the chain's
-# port. Each chain takes the nearest free share of flops, ending at the
-# partition pin.
+# Chains 0 to 7 enter partition chain j of u_group(k/2) straight from
+# scan_in, as the RTL connects it, and run on from the partition's scan_out
+# through a share of the top's clk flops to the chain's port. The partition
+# pins keep their RTL drivers, so equivalence compares them unchanged. Each
+# chain takes the nearest free share of flops, starting at the partition.
 set domain [clock_domain_flops clk]
 set pieces [split_balanced [order_by_location $domain $scan_band] $core_chains]
 
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set group [$block findInst "u_group[expr {$chain / 2}]"]
-    set entry [$group findITerm "scan_in\[[expr {$chain % 2}]\]"]
-    set target [centre_of [list $entry]]
+    set exit [$group findITerm "scan_out\[[expr {$chain % 2}]\]"]
+    set target [centre_of [list $exit]]
 
     set best -1
     for {set index 0} {$index < [llength $pieces]} {incr index} {
@@ -78,14 +79,12 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     }
     set piece [lindex $pieces $best]
     set pieces [lreplace $pieces $best $best {}]
-    if {[distance [centre_of [lrange $piece 0 0]] $target] < [distance [centre_of [lrange $piece end end]] $target]} {
+    if {[distance [centre_of [lrange $piece 0 0]] $target] > [distance [centre_of [lrange $piece end end]] $target]} {
         set piece [lreverse $piece]
     }
 
-    set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    $entry disconnect
-    $entry connect [thread_flops $piece $source $domain $async_ports]
-    puts "scan chain $chain: [llength $piece] top flops into [$group getName]/[[$entry getMTerm] getName]"
+    set length [stitch_chain $piece [$exit getNet] "scan_out\[$chain\]" $domain $async_ports]
+    puts "scan chain $chain: [$group getName]/[[$exit getMTerm] getName] then $length top flops"
 }
 
 # Chain 8 holds the register port's pclk flops alone
@@ -100,6 +99,10 @@ check_timing_setup
 # Repair and legalization
 # ============================================================================
 
+# Every input gets its own buffer, the reset and select pins among them,
+# which otherwise meet a synchronizer or gate straight from the pin. The
+# outputs leave from the egress registers.
+buffer_ports -inputs
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
