@@ -12,3 +12,4 @@ rt-2,beam_group,final,65ea3d4,f95a6fd,51.8,0,18.9,0,0,19000,3092.3,59.6,1.8,005-
 so-1,beam_group,signoff,f9afa18,f9afa18,58.9,0,6.9,0,0,,3076,59.3,,006-partition-signoff
 rt-3,bif_top,global route,65ea3d4,23f59bc+,58.7,0,6.5,1,,18948,3173.3,13.8,1.6,007-top-route
 rt-4,bif_top,final,65ea3d4,23f59bc+,64.8,0,2.7,0,0,18920,3185.1,13.9,2.4,007-top-route
+rt-5,bif_top,final,65ea3d4,1843561,38.3,0,16.7,0,0,18674,,13.8,2.3,008-top-signoff-first
