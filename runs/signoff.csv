@@ -13,16 +13,16 @@ beam_group,synth_cells,15379
 beam_group,timed_endpoints,21144
 beam_group,wire_length_um,117143
 bif_top,bench_codes_per_cycle,32
-bif_top,cell_area_um2,3185.09
+bif_top,cell_area_um2,3167.21
 bif_top,core_area_um2,77392
 bif_top,die_area_um2,77392
 bif_top,excepted_endpoints,2428
 bif_top,exceptions,14
-bif_top,hold_slack_ns,0.002463
+bif_top,hold_slack_ns,0.003782
 bif_top,max_delays_ns,0.941
 bif_top,period_ns,0.941
-bif_top,power_mw,279.14
-bif_top,setup_slack_ns,0.073672
+bif_top,power_mw,71.6116
+bif_top,setup_slack_ns,0.035228
 bif_top,synth_cells,13366
 bif_top,timed_endpoints,24770
-bif_top,wire_length_um,381262
+bif_top,wire_length_um,381964
