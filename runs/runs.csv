@@ -13,3 +13,5 @@ so-1,beam_group,signoff,f9afa18,f9afa18,58.9,0,6.9,0,0,,3076,59.3,,006-partition
 rt-3,bif_top,global route,65ea3d4,23f59bc+,58.7,0,6.5,1,,18948,3173.3,13.8,1.6,007-top-route
 rt-4,bif_top,final,65ea3d4,23f59bc+,64.8,0,2.7,0,0,18920,3185.1,13.9,2.4,007-top-route
 rt-5,bif_top,final,65ea3d4,1843561,38.3,0,16.7,0,0,18674,,13.8,2.3,008-top-signoff-first
+so-2,bif_top,signoff,65ea3d4,1843561,35.2,0,3.8,0,770,18674,3167.2,13.8,2.3,009-top-signoff-second
+so-3,beam_group,signoff,65ea3d4,1843561,58.9,0,6.9,0,0,18685,3076,59.3,4.6,009-top-signoff-second
