@@ -32,3 +32,12 @@ The flat timing of rt-5 (runs/flat_timing.rst) passes in all four
 placements: worst setup +16.8 ps in func at SS and worst hold +4.5 ps in
 func at FF. The timer reported 102 drivers without parasitics, which were
 not traced.
+
+A ``make signoff`` from a clean checkout of commit 1843561 then rebuilt
+both levels and ran everything in about 50 minutes. The partition gave
+SIGNOFF PASS, the top failed only drc (the same markers) and record, and
+its levels check passed. Setup slack was again +35.2 ps, so the rebuild
+repeats the layout. With the partitions' power counted (279.2 mW) the top's
+drop is 1.78% on VDD and 2.05% on VSS, and the IR split gives 2.27% and
+2.37% per rail. The record check failed because the recorded figures come
+from run 009, which left out the partitions' power.

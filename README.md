@@ -20,8 +20,9 @@ edge. The partition's routed layout is in
 
 **The design is not signed off.** The partition `beam_group` gives SIGNOFF
 PASS at its level. The top `bif_top` is routed to GDS and passes 27 of the
-sign-off command's checks, but fails DRC (two metal width rules) and the
-levels check; both are open in [signoff/pending](signoff/pending). The
+sign-off command's checks, but fails DRC (two metal width rules), which is
+open in [signoff/pending](signoff/pending). A `make signoff` from a clean
+checkout of commit `1843561` rebuilt both levels and gave the same slack. The
 figures below come from commit `1843561` (layout) and the runs named.
 
 ## Targets and results
@@ -33,7 +34,7 @@ figures below come from commit `1843561` (layout) and the runs named.
 | SLVT share | at most 32% of cells at each level | partition 4.6%, top 2.3% | rt-2, rt-5 (`make checks`) |
 | Partition utilization at RTL freeze | 54% | 54.6% placed (59.3% routed, with tree and hold buffers) | pl-2, rt-2 |
 | Plain channels between partitions | at most 12 um | 11.868 um | rt-5 (`make check-floorplan`) |
-| Static IR drop | within 3% per rail: top 2.5%, partition 0.5% | partition 0.49%, top 1.11% (VDD) and 1.13% (VSS), 1.6% summed | so-1, so-2 |
+| Static IR drop | within 3% per rail: top 2.5%, partition 0.5% | partition 0.49% (VDD) and 0.32% (VSS); top 1.78% and 2.05% with the partitions' power; 2.27% and 2.37% summed | so-1, clean-checkout `make signoff` |
 | Pass-buffer latency, every bank to every partition | at most 7 cycles | 7 cycles for all 32 pairs | [doc/latency.rst](doc/latency.rst) |
 | One set of partition port budgets in all four placements, flat timing | holds | every crossing path positive in func and shift at SS and FF | [runs/flat_timing.rst](runs/flat_timing.rst) |
 | Throughput | 32 codes a cycle | 32.00 (`bench_codes_per_cycle`) | so-1, so-2 |
@@ -79,8 +80,9 @@ Closed:
 Open (see [signoff/pending](signoff/pending) and the run records):
 - top DRC: 759 markers of rule M4.W.3 and 11 of M5.W.3, seen since the top's
   M7 and M8 straps went to half their pitch for the IR share;
-- the top's levels check, which needs a top run after the partition's run on
-  its current GDS;
+- the recorded top figures in runs/signoff.csv come from a run whose levels
+  check failed and left out the partitions' power; the clean-checkout run,
+  whose levels check passed, is not recorded yet;
 - the SRAM clock leads are 30 to 48 ps at SS in the partition and 72 to
   92 ps at the top's banks, against about 50 ps aimed at;
 - flat timing reports about 100 drivers without parasitics, which were not
