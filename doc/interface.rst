@@ -83,7 +83,10 @@ Register port
 The register port is an APB slave with wait states. An access starts on the
 first ``pclk`` edge at which ``apb_psel`` is high outside a register-port
 reset, whether or not ``apb_penable`` is already high, and ends in the cycle
-in which ``apb_pready`` is high. A typical access takes six to eight
+in which ``apb_pready`` is high. ``apb_pready`` and ``apb_pslverr`` are
+raised only in an access phase (``apb_psel`` and ``apb_penable`` high), and
+for one cycle, so the next transfer may follow with ``apb_psel`` held high
+and its setup phase in the next cycle. A typical access takes six to eight
 ``pclk`` cycles, because it crosses into the core clock and back. Read data
 is valid while ``apb_pready`` is high. Unmapped addresses read zero and
 ignore writes without an error. ``apb_pslverr`` is high with ``apb_pready``
@@ -264,6 +267,10 @@ against, so it is zero until the second sweep after a reset.
 ``STATUS.PENDING`` is set by a write of ``CTRL`` and cleared when an accepted
 request takes the committed set. A request accepted in the same cycle as a
 ``CTRL`` write takes the set committed before it, and ``PENDING`` stays set.
+The core cycle in which a ``CTRL`` write takes effect cannot be told from the
+ports, so a request near a ``CTRL`` write has two allowed outcomes. Either the
+sweep runs wholly on the older set and ``PENDING`` reads 1 after it, or it runs
+wholly on the new set and ``PENDING`` reads 0. A sweep never mixes the two.
 Without a new commit, every sweep takes the same committed set again.
 
 The three counters saturate at 65,535. A write of any value clears a counter.

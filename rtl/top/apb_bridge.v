@@ -8,6 +8,7 @@ module apb_bridge (
     input  wire        preset_n,
     input  wire [9:0]  apb_address,
     input  wire        apb_psel,
+    input  wire        apb_penable,
     input  wire        apb_pwrite,
     input  wire [27:0] apb_pwdata,
     output wire [31:0] apb_prdata,
@@ -79,7 +80,8 @@ module apb_bridge (
     wire        prdata_clk;
     wire        access_start = (port_state == PORT_IDLE) & apb_psel & ~acknowledge_sync;
     wire        read_capture = (port_state == PORT_REQUEST) & acknowledge_sync & core_ready;
-    wire        read_clear   = (port_state == PORT_RELEASE) & ~acknowledge_sync & (failed | ~core_ready);
+    wire        access_phase = apb_psel & apb_penable;
+    wire        read_clear   = (port_state == PORT_RELEASE) & ~acknowledge_sync & access_phase & (failed | ~core_ready);
 
     always @(posedge pclk) begin
         if (!preset_n) begin
@@ -107,11 +109,13 @@ module apb_bridge (
                         port_state <= PORT_RELEASE;
                     end
                 end
+                // The response waits for the access phase, so that
+                // apb_pready never rises in a setup phase
                 PORT_RELEASE: begin
                     if (!core_ready) begin
                         failed <= 1'b1;
                     end
-                    if (!acknowledge_sync) begin
+                    if (!acknowledge_sync && access_phase) begin
                         apb_pready  <= 1'b1;
                         apb_pslverr <= failed | ~core_ready;
                         port_state  <= PORT_RESPOND;

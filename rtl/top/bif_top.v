@@ -110,6 +110,7 @@ module bif_top (
         .preset_n       (port_rst_n),
         .apb_address    (apb_paddr[11:2]),
         .apb_psel       (apb_psel),
+        .apb_penable    (apb_penable),
         .apb_pwrite     (apb_pwrite),
         .apb_pwdata     (apb_pwdata[27:0]),
         .apb_prdata     (apb_prdata),
