@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 50000
+cells = 32000
 
 # Static IR drop adds to the top's 2.5%, within 3% per rail.
 [limits]
@@ -37,3 +37,12 @@ uncertainty_ns = [0.008, 0.030]
 # Line-delay SRAMs, all active
 [power]
 macro_mw.fakeram_256x64 = 3.0
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------------------
+
+# 103.95 x 103.95 um, from 54% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max    = 10806

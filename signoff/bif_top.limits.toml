@@ -110,3 +110,12 @@ macro_mw.fakeram_256x128 = 5.0
 [[goal]]
 figure = "bench_codes_per_cycle"
 min    = 32.0
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------------------
+
+# 352.134 x 219.780 um, 1.6:1 around four partitions and 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max    = 77393
