@@ -55,9 +55,13 @@ EQ_NETLIST ?= build/$(EQ_LEVEL)/synth/$(EQ_LEVEL).v
 EQ_STAGES  ?= build/$(EQ_LEVEL)/synth/stages
 EQ_WORK    ?= build/syn_work/eq_$(EQ_LEVEL)
 
-.PHONY: eqcheck
+.PHONY: eqcheck prove-placed-beam_group
 eqcheck: $(EQ_NETLIST)
 	$(EQCHECK) $(EQ_LEVEL) $(EQ_NETLIST) $(EQ_STAGES) $(EQ_WORK) $(THREADS)
+
+# The placed partition netlist against the RTL, as every landing runs it
+prove-placed-beam_group: build/beam_group/2_place.odb
+	$(EQCHECK) beam_group build/beam_group/2_place.v build/beam_group/synth/stages build/ci/eq_beam_group $(THREADS)
 
 # ============================================================================
 # Pass-buffer latency
