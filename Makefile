@@ -140,18 +140,32 @@ $(BG)/views/beam_group_%.lib: $(BG)/stamps/views
 # Clock reports
 # ============================================================================
 
-# Latency of every register and SRAM clock pin, one corner a session
-CLOCK_REPORT = $(PNR) scripts/clock_report.tcl
+# Register latency by clock and each SRAM's clock lead against its window,
+# one level, mode and corner a session. The summary writes the clock report
+# and fails on a missing session or a lead outside its window. The sessions
+# time the final layouts as they stand and run every time, because a
+# dependence on the layouts would rebuild both levels from synthesis.
+CLOCK_OUT      ?= build
+CLOCK_TABLE    ?= doc/clocks.rst
+CLOCK_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS FF,clock_$(mode)_$(corner)))
 
-clock-reports: $(foreach stage,3_cts 6_final,$(foreach corner,SS FF,$(BG)/reports/$(stage).clock_$(corner)))
+clock-reports: $(foreach level,beam_group bif_top,$(CLOCK_SESSIONS:%=$(CLOCK_OUT)/$(level)/reports/%.tsv))
+	OUT=$(CLOCK_OUT) TABLE=$(CLOCK_TABLE) tclsh scripts/clock_report.tcl
 
-$(BG)/reports/%.clock_SS $(BG)/reports/%.clock_FF: $(BG)/%.odb scripts/clock_report.tcl
-	@for corner in SS FF; do \
-	    LEVEL=beam_group STAGE=$* CORNER=$$corner SDC=constraints/beam_group_func.sdc \
-	    REPORT=$(BG)/reports/$*.clock_$$corner $(CLOCK_REPORT) > $(BG)/logs/clock_$*_$$corner.log 2>&1 \
-	    || (tail -20 $(BG)/logs/clock_$*_$$corner.log; exit 1); \
-	done
-	@grep -E "register_(mean|skew)|lead" $(BG)/reports/$*.clock_SS
+# $(call clock_session,LEVEL)
+define clock_session
+	@mkdir -p $(@D)
+	@echo "clock report $(1) $*"
+	@LEVEL=$(1) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(CLOCK_OUT) \
+	$(PNR) scripts/clock_report.tcl > $(@D)/clock_$*.log 2>&1 \
+	|| (rm -f $@; tail -20 $(@D)/clock_$*.log; exit 1)
+endef
+
+$(CLOCK_OUT)/beam_group/reports/clock_%.tsv: FORCE
+	$(call clock_session,beam_group)
+
+$(CLOCK_OUT)/bif_top/reports/clock_%.tsv: FORCE
+	$(call clock_session,bif_top)
 
 # ============================================================================
 # bif_top
@@ -255,16 +269,20 @@ $(TOP)/pictures/%.png: $(TOP)/%.odb
 
 CI := build/ci
 
+# Steps that make itself runs are called through SUBMAKE, so that a dry run
+# (make -n) prints them and starts nothing
+SUBMAKE = $(MAKE) --no-print-directory
+
 # Bench on both levels, the partition through placement with its checks,
 # its placed netlist proved against the RTL, and early sign-off of both
 ci:
 	python3 -m pytest -q model
-	$(MAKE) latency
+	$(SUBMAKE) latency
 	signoff run signoff/beam_group.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/beam_group
 	signoff run signoff/bif_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/bif_top
-	$(MAKE) ci-flow
-	$(MAKE) eqcheck EQ_LEVEL=beam_group EQ_NETLIST=$(BG)/2_place.v EQ_WORK=$(CI)/eq_beam_group
-	$(MAKE) views-beam_group synth-bif_top
+	$(SUBMAKE) ci-flow
+	$(SUBMAKE) prove-placed-beam_group
+	$(SUBMAKE) views-beam_group synth-bif_top
 	signoff run signoff/beam_group.toml --early $(BG)/2_place.def --out $(CI)/early_beam_group
 	signoff run signoff/bif_top.toml --early $(TOP)/synth/bif_top.v --out $(CI)/early_bif_top
 	@echo "ci: 9 passed, 0 failed"
@@ -286,15 +304,14 @@ signoff/bif_top.feeds.toml: $(TOP)/1_floorplan.odb scripts/supply_feeds.tcl
 # any of them failed.
 SIGNOFF_JOBS ?= 8
 
-signoff:
-	$(MAKE) final-beam_group views-beam_group final-bif_top signoff/bif_top.feeds.toml
+signoff: final-beam_group views-beam_group final-bif_top signoff/bif_top.feeds.toml
 	@failed=""; \
 	signoff run signoff/beam_group.toml -j $(SIGNOFF_JOBS) || failed="$$failed beam_group"; \
 	signoff run signoff/bif_top.toml -j $(SIGNOFF_JOBS) || failed="$$failed bif_top"; \
-	$(MAKE) -k checks PARTITION_NETLIST=$(BG)/final.v TOP_NETLIST=$(TOP)/final.v || failed="$$failed checks"; \
-	$(MAKE) latency || failed="$$failed latency"; \
-	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
-	$(MAKE) ir-split || failed="$$failed ir-split"; \
-	$(MAKE) check-floorplan || failed="$$failed floorplan"; \
+	$(SUBMAKE) -k checks PARTITION_NETLIST=$(BG)/final.v TOP_NETLIST=$(TOP)/final.v || failed="$$failed checks"; \
+	$(SUBMAKE) latency || failed="$$failed latency"; \
+	$(SUBMAKE) flat-timing || failed="$$failed flat-timing"; \
+	$(SUBMAKE) ir-split || failed="$$failed ir-split"; \
+	$(SUBMAKE) check-floorplan || failed="$$failed floorplan"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
