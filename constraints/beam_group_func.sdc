@@ -38,6 +38,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The codes cross the top unbuffered where they can: about 120 um of channel
+# from an east copy to the east band is 21 fF, and a west copy reaches the
+# middle band's buffers in about as much
+set_load 40 [get_ports {code_data[*] code_strobe}]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 

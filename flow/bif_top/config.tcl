@@ -91,11 +91,14 @@ set tap_distance    25
 # carry the supply from the bumps, 50 um apart. With M7 at 10.8 um and M8
 # at 25 um the static drop reached 3.4% over the partitions, against the
 # top's 2.5% share; halving both pitches doubles the vias into each
-# partition and brought it to 1.8%.
+# partition and brought it to 1.8%. The M7 offset keeps every strap at
+# least 0.4 um clear of the banks' halo edges, where the rows and their M2
+# rails end: a strap across that edge got a 5-cut stack whose M5 pad is
+# 0.336 um wide, an even multiple of the minimum width (M5.W.3).
 set rail_width      0.018
 set m7_width        0.544
 set m7_pitch        5.4
-set m7_offset       3.0
+set m7_offset       1.95
 set m8_width        1.6
 set m8_pitch        12.5
 set m8_offset       6.0
