@@ -67,16 +67,39 @@ prove-placed-beam_group: build/beam_group/2_place.odb
 # Pass-buffer latency
 # ============================================================================
 
-LATENCY_FILES ?= tests/latency/latency.f
-LATENCY_TABLE ?= doc/latency.rst
-LATENCY_WORK  ?= build/latency
+# The latency target checks the RTL alone. The netlist target checks the
+# final netlists against the RTL and writes the table with both. The
+# netlists and their probes are prepared in checks.mk.
+LATENCY_FILES  ?= tests/latency/latency.f
+LATENCY_BENCH  ?= tests/latency/bench.f
+LATENCY_TABLE  ?= doc/latency.rst
+LATENCY_WORK   ?= build/latency
+LATENCY_LIMIT  ?= 7
+LATENCY_COMMIT ?= $(shell git describe --always --dirty 2>/dev/null)
 
-.PHONY: latency
-latency:
-	@mkdir -p $(LATENCY_WORK)
-	@$(SIM) --timescale 1ns/1ps -f $(LATENCY_FILES) --top latency_tb > $(LATENCY_WORK)/latency.log 2>&1 \
-	    || (tail -20 $(LATENCY_WORK)/latency.log; exit 1)
-	python3 scripts/latency_table.py $(LATENCY_WORK)/latency.log $(LATENCY_TABLE)
+LATENCY_SIM = $(SIM) --build-threads $(THREADS) --timescale 1ns/1ps
+
+.PHONY: latency latency-netlist latency-rtl-run latency-netlist-run
+
+latency: latency-rtl-run
+	python3 scripts/latency_table.py --limit $(LATENCY_LIMIT) check $(LATENCY_WORK)/rtl/sim.log
+
+latency-netlist: latency-rtl-run latency-netlist-run
+	python3 scripts/latency_table.py --limit $(LATENCY_LIMIT) document \
+	    --rtl $(LATENCY_WORK)/rtl/sim.log --netlist $(LATENCY_WORK)/netlist/sim.log \
+	    --netlists $(LATENCY_WORK)/netlist/netlists.txt --commit "$(LATENCY_COMMIT)" $(LATENCY_TABLE)
+
+latency-rtl-run:
+	@mkdir -p $(LATENCY_WORK)/rtl
+	@rm -f $(LATENCY_WORK)/rtl/sim.log
+	@$(LATENCY_SIM) -f $(LATENCY_FILES) -f $(LATENCY_BENCH) --top latency_tb \
+	    > $(LATENCY_WORK)/rtl/sim.log 2>&1 \
+	    || (tail -20 $(LATENCY_WORK)/rtl/sim.log; echo "FAIL RTL latency simulation"; exit 1)
+
+latency-netlist-run: latency-probes
+	@$(LATENCY_SIM) -f $(LATENCY_WORK)/netlist/design.f -f $(LATENCY_BENCH) --top latency_tb \
+	    > $(LATENCY_WORK)/netlist/sim.log 2>&1 \
+	    || (tail -20 $(LATENCY_WORK)/netlist/sim.log; echo "FAIL netlist latency simulation"; exit 1)
 
 # ============================================================================
 # Scan shift and four-state reset simulations
