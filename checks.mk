@@ -51,3 +51,21 @@ slvt-beam_group:
 
 slvt-bif_top:
 	tclsh scripts/slvt_share.tcl bif_top $(TOP_NETLIST)
+
+# ============================================================================
+# Pass-buffer latency
+# ============================================================================
+
+# Final netlists, copied with their probes and cell models before the run
+LATENCY_TOP_NETLIST       ?= build/bif_top/final.v
+LATENCY_PARTITION_NETLIST ?= build/beam_group/final.v
+
+.PHONY: latency-probes
+
+latency-probes:
+	@mkdir -p $(LATENCY_WORK)/netlist
+	@rm -f $(LATENCY_WORK)/netlist/sim.log $(LATENCY_WORK)/netlist/netlists.txt
+	python3 tests/latency/netlist_probes.py --top $(LATENCY_TOP_NETLIST) \
+	    --partition $(LATENCY_PARTITION_NETLIST) --out $(LATENCY_WORK)/netlist
+	python3 scripts/scan_shift.py --level bif_top --netlist $(LATENCY_WORK)/netlist/bif_top.v \
+	    --partition $(LATENCY_WORK)/netlist/beam_group.v --out $(LATENCY_WORK)/netlist --models-only

@@ -1,5 +1,5 @@
 // ============================================================================
-// latency.f  sources of the pass-buffer latency testbench
+// latency.f  RTL sources of the pass-buffer latency run
 // ============================================================================
 
 rtl/common/clock_gate.v
@@ -25,8 +25,4 @@ rtl/beam_group/line_delay.v
 rtl/beam_group/output_register.v
 rtl/beam_group/seam_blend.v
 rtl/beam_group/seam_lane.v
-tb/models/fakeram_256x128.v
-tb/models/fakeram_256x64.v
-tb/models/sram_model.v
 tests/latency/icg_cell.v
-tests/latency/latency_tb.sv

@@ -185,19 +185,38 @@ module latency_tb;
     // Probes
     // ========================================================================
 
-    logic         port_read [BANKS];
-    logic [7:0]   port_row [BANKS];
-    logic [127:0] bank_read_data [BANKS];
-    logic [63:0]  launch_data [GROUPS];
-    logic         input_valid [GROUPS];
-    logic         input_first [GROUPS];
-    logic [63:0]  input_data [GROUPS];
+    wire          seq_store;
+    wire          seq_first;
+    wire  [10:0]  seq_column;
+    wire          port_enable [BANKS];
+    wire          port_write [BANKS];
+    wire  [7:0]   port_row [BANKS];
+    wire  [63:0]  bank_read_data [BANKS];
+    wire  [63:0]  select_data;
+    wire  [255:0] rotated_data;
+    wire  [63:0]  launch_data [GROUPS];
+    wire          input_valid [GROUPS];
+    wire          input_first [GROUPS];
+    wire  [63:0]  input_data [GROUPS];
+
+`ifdef LATENCY_NETLIST
+
+    // Register bits of the netlists, named by their RTL registers
+    `include "netlist_probes.svh"
+
+`else
+
+    assign seq_store    = dut.u_sequencer.beat_store;
+    assign seq_first    = dut.u_sequencer.beat_first;
+    assign seq_column   = dut.u_sequencer.read_column;
+    assign select_data  = dut.u_crossbar.buffered_e4[63:0];
+    assign rotated_data = dut.u_crossbar.rotated_e5;
 
     for (genvar b = 0; b < BANKS; b++) begin : gen_bank_probe
-        assign port_read[b]      = dut.u_pass_buffer.gen_bank[b].u_bank.port_enable &
-                                   ~dut.u_pass_buffer.gen_bank[b].u_bank.port_write;
+        assign port_enable[b]    = dut.u_pass_buffer.gen_bank[b].u_bank.port_enable;
+        assign port_write[b]     = dut.u_pass_buffer.gen_bank[b].u_bank.port_write;
         assign port_row[b]       = dut.u_pass_buffer.gen_bank[b].u_bank.port_address;
-        assign bank_read_data[b] = dut.u_pass_buffer.gen_bank[b].u_bank.read_data;
+        assign bank_read_data[b] = dut.u_pass_buffer.gen_bank[b].u_bank.read_data[63:0];
     end
 
     for (genvar g = 0; g < GROUPS; g++) begin : gen_launch_probe
@@ -216,6 +235,8 @@ module latency_tb;
     assign input_data[1]  = dut.u_group1.u_input_config.beat_data;
     assign input_data[2]  = dut.u_group2.u_input_config.beat_data;
     assign input_data[3]  = dut.u_group3.u_input_config.beat_data;
+
+`endif
 
     // ========================================================================
     // Edge records
@@ -248,6 +269,7 @@ module latency_tb;
     int fresh_min [GROUPS];
     int fresh_max [GROUPS];
     int errors = 0;
+    bit controls_known = 1'b0;
 
     initial begin
         foreach (e0_cycle[s, c]) e0_cycle[s][c] = -1;
@@ -298,13 +320,35 @@ module latency_tb;
         int edges [STAGES];
         bit buffered;
 
+        // Control registers are known from the first register write on
+        if (controls_known) begin
+            if ($isunknown({seq_store, seq_first})) begin
+                report_error("sequencer beat flags unknown");
+            end
+            for (int b = 0; b < BANKS; b++) begin
+                if ($isunknown({port_enable[b], port_write[b]}) ||
+                    (port_enable[b] === 1'b1 && $isunknown(port_row[b]))) begin
+                    report_error($sformatf("bank %0d port unknown", b));
+                end
+            end
+            for (int g = 0; g < GROUPS; g++) begin
+                if ($isunknown({input_valid[g], input_first[g]})) begin
+                    report_error($sformatf("partition %0d beat flags unknown", g));
+                end
+            end
+        end
+
         // E0 sequencer read-address register
-        if (dut.u_sequencer.beat_store) begin
-            if (dut.u_sequencer.beat_first) begin
+        if (seq_store === 1'b1) begin
+            if (seq_first === 1'b1) begin
                 e0_sweep++;
             end
             if (e0_sweep >= 0 && e0_sweep < SWEEPS) begin
-                e0_cycle[e0_sweep][dut.u_sequencer.read_column] = cycle;
+                if ($isunknown(seq_column)) begin
+                    report_error("sequencer read address unknown");
+                end else begin
+                    e0_cycle[e0_sweep][seq_column] = cycle;
+                end
             end
         end
         s = e0_sweep;
@@ -314,7 +358,7 @@ module latency_tb;
 
             // E1 bank port registers, reads only
             for (int b = 0; b < BANKS; b++) begin
-                if (port_read[b]) begin
+                if (port_enable[b] === 1'b1 && port_write[b] === 1'b0) begin
                     column = 8 * int'(port_row[b]) + b;
                     if (bank_cycle[0][s][column] < 0) begin
                         bank_cycle[0][s][column] = cycle;
@@ -324,7 +368,7 @@ module latency_tb;
 
             // E3 bank read registers
             for (int b = 0; b < BANKS; b++) begin
-                if (decode(bank_read_data[b][63:0], 0, tag_sweep, tag_column) &&
+                if (decode(bank_read_data[b], 0, tag_sweep, tag_column) &&
                     tag_sweep == (s + 3) % 4) begin
                     if (tag_column % BANKS != b) begin
                         report_error($sformatf("bank %0d holds column %0d", b, tag_column));
@@ -336,7 +380,7 @@ module latency_tb;
             end
 
             // E4 bank select register
-            if (decode(dut.u_crossbar.buffered_e4[63:0], 0, tag_sweep, tag_column) &&
+            if (decode(select_data, 0, tag_sweep, tag_column) &&
                 tag_sweep == (s + 3) % 4) begin
                 if (bank_cycle[2][s][tag_column] < 0) begin
                     bank_cycle[2][s][tag_column] = cycle;
@@ -345,7 +389,7 @@ module latency_tb;
 
             // E5 rotation and E6 launch registers
             for (int g = 0; g < GROUPS; g++) begin
-                if (decode(dut.u_crossbar.rotated_e5[64*g +: 64], g % 2, tag_sweep, tag_column) &&
+                if (decode(rotated_data[64*g +: 64], g % 2, tag_sweep, tag_column) &&
                     (tag_sweep == s % 4 || tag_sweep == (s + 3) % 4)) begin
                     if (group_cycle[0][g][s][tag_column] < 0) begin
                         group_cycle[0][g][s][tag_column] = cycle;
@@ -362,8 +406,8 @@ module latency_tb;
 
         // E7 partition input registers
         for (int g = 0; g < GROUPS; g++) begin
-            if (input_valid[g] && (input_first[g] || input_sweep[g] >= 0)) begin
-                if (input_first[g]) begin
+            if (input_valid[g] === 1'b1 && (input_first[g] === 1'b1 || input_sweep[g] >= 0)) begin
+                if (input_first[g] === 1'b1) begin
                     input_sweep[g]++;
                     input_column[g] = 0;
                 end else begin
@@ -480,6 +524,7 @@ module latency_tb;
         rst_n   = 1'b1;
         presetn = 1'b1;
         repeat (10) @(negedge pclk);
+        controls_known = 1'b1;
         apb_write(ADDR_SWEEP_LEN, 32'(TAIL << 16) | 32'(columns));
 
         for (int sweep = 0; sweep < SWEEPS; sweep++) begin
