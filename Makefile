@@ -309,7 +309,8 @@ signoff: final-beam_group views-beam_group final-bif_top signoff/bif_top.feeds.t
 	signoff run signoff/beam_group.toml -j $(SIGNOFF_JOBS) || failed="$$failed beam_group"; \
 	signoff run signoff/bif_top.toml -j $(SIGNOFF_JOBS) || failed="$$failed bif_top"; \
 	$(SUBMAKE) -k checks PARTITION_NETLIST=$(BG)/final.v TOP_NETLIST=$(TOP)/final.v || failed="$$failed checks"; \
-	$(SUBMAKE) latency || failed="$$failed latency"; \
+	$(SUBMAKE) latency-netlist || failed="$$failed latency"; \
+	$(SUBMAKE) clock-reports || failed="$$failed clock-reports"; \
 	$(SUBMAKE) flat-timing || failed="$$failed flat-timing"; \
 	$(SUBMAKE) ir-split || failed="$$failed ir-split"; \
 	$(SUBMAKE) check-floorplan || failed="$$failed floorplan"; \
