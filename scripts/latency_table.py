@@ -293,7 +293,7 @@ at which the transport register takes the beat. They are listed below.
 Stage edges
 ===========
 
-The registers of the buffered path are the bank port, bank read, bank select,
+The registers of the buffered path are the bank port, pair read, bank select,
 rotation, launch and partition input registers. The edge at which each of
 them first holds a column's shares is given below in cycles after E0, over
 all columns and partitions. The netlist run gave the same edges.

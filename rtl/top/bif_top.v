@@ -262,9 +262,9 @@ module bif_top (
     // Pass buffer and crossbar
     // ========================================================================
 
-    wire [1023:0] bank_data;
+    wire [511:0]  pair_data;
     wire          select_read;
-    wire [2:0]    select_bank;
+    wire [1:0]    select_pair;
     wire [255:0]  group_data;
     wire [3:0]    group_valid;
     wire [3:0]    group_first;
@@ -278,9 +278,9 @@ module bif_top (
         .beat_read    (beat_read),
         .beat_store   (beat_store),
         .second_share (second_share),
-        .bank_data    (bank_data),
+        .pair_data    (pair_data),
         .select_read  (select_read),
-        .select_bank  (select_bank)
+        .select_pair  (select_pair)
     );
 
     crossbar u_crossbar (
@@ -292,9 +292,9 @@ module bif_top (
         .beat_direction (beat_direction),
         .beat_seam      (beat_seam),
         .first_share    (first_share),
-        .bank_data      (bank_data),
+        .pair_data      (pair_data),
         .select_read    (select_read),
-        .select_bank    (select_bank),
+        .select_pair    (select_pair),
         .group_data     (group_data),
         .group_valid    (group_valid),
         .group_first    (group_first),

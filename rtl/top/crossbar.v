@@ -15,9 +15,9 @@ module crossbar (
 
     // Shares
     input  wire [127:0]  first_share,
-    input  wire [1023:0] bank_data,
+    input  wire [511:0]  pair_data,
     input  wire          select_read,
-    input  wire [2:0]    select_bank,
+    input  wire [1:0]    select_pair,
 
     // Partition inputs, edge E6
     output wire [255:0]  group_data,
@@ -88,7 +88,7 @@ module crossbar (
     reg [127:0] buffered_e4;
 
     always @(posedge fresh_e4_clk) begin
-        buffered_e4 <= select_read ? bank_data[128*select_bank +: 128] : 128'd0;
+        buffered_e4 <= select_read ? pair_data[128*select_pair +: 128] : 128'd0;
     end
 
     // ========================================================================

@@ -11,7 +11,8 @@ module pass_bank (
     input  wire         write_enable,
     input  wire [7:0]   write_row,
     input  wire [127:0] write_share,
-    output reg  [127:0] read_data
+    output reg          read_pending,
+    output wire [127:0] read_data
 );
 
     // ========================================================================
@@ -24,10 +25,7 @@ module pass_bank (
     reg         port_write;
     reg [7:0]   port_address;
     reg [127:0] write_data;
-    reg         read_pending;
     wire        write_clk;
-    wire        read_clk;
-    wire [127:0] macro_data;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -66,23 +64,7 @@ module pass_bank (
         .write_enable (port_write),
         .address      (port_address),
         .write_data   (write_data),
-        .read_data    (macro_data)
+        .read_data    (read_data)
     );
-
-    // ========================================================================
-    // Bank read register
-    // ========================================================================
-
-    // The macro output is valid only in the cycle after a read
-    clock_gate u_read_gate (
-        .clk         (clk),
-        .enable      (read_pending),
-        .test_enable (scan_en),
-        .gated_clk   (read_clk)
-    );
-
-    always @(posedge read_clk) begin
-        read_data <= macro_data;
-    end
 
 endmodule

@@ -12,6 +12,7 @@ module latency_tb;
 
     localparam int SWEEPS      = 3;
     localparam int BANKS       = 8;
+    localparam int PAIRS       = 4;
     localparam int GROUPS      = 4;
     localparam int MAX_COLUMNS = 2048;
     localparam int TAIL        = 16;
@@ -191,7 +192,7 @@ module latency_tb;
     wire          port_enable [BANKS];
     wire          port_write [BANKS];
     wire  [7:0]   port_row [BANKS];
-    wire  [63:0]  bank_read_data [BANKS];
+    wire  [63:0]  pair_read_data [PAIRS];
     wire  [63:0]  select_data;
     wire  [255:0] rotated_data;
     wire  [63:0]  launch_data [GROUPS];
@@ -216,7 +217,10 @@ module latency_tb;
         assign port_enable[b]    = dut.u_pass_buffer.gen_bank[b].u_bank.port_enable;
         assign port_write[b]     = dut.u_pass_buffer.gen_bank[b].u_bank.port_write;
         assign port_row[b]       = dut.u_pass_buffer.gen_bank[b].u_bank.port_address;
-        assign bank_read_data[b] = dut.u_pass_buffer.gen_bank[b].u_bank.read_data[63:0];
+    end
+
+    for (genvar p = 0; p < PAIRS; p++) begin : gen_pair_probe
+        assign pair_read_data[p] = dut.u_pass_buffer.gen_pair[p].read_data[63:0];
     end
 
     for (genvar g = 0; g < GROUPS; g++) begin : gen_launch_probe
@@ -366,12 +370,12 @@ module latency_tb;
                 end
             end
 
-            // E3 bank read registers
-            for (int b = 0; b < BANKS; b++) begin
-                if (decode(bank_read_data[b], 0, tag_sweep, tag_column) &&
+            // E3 pair read registers, each shared by banks 2p and 2p+1
+            for (int p = 0; p < PAIRS; p++) begin
+                if (decode(pair_read_data[p], 0, tag_sweep, tag_column) &&
                     tag_sweep == (s + 3) % 4) begin
-                    if (tag_column % BANKS != b) begin
-                        report_error($sformatf("bank %0d holds column %0d", b, tag_column));
+                    if ((tag_column % BANKS) / 2 != p) begin
+                        report_error($sformatf("pair %0d holds column %0d", p, tag_column));
                     end
                     if (bank_cycle[1][s][tag_column] < 0) begin
                         bank_cycle[1][s][tag_column] = cycle;

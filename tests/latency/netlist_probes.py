@@ -41,8 +41,9 @@ def top_probes():
             (f"port_enable[{bank}]", f"{scope}.port_enable", None),
             (f"port_write[{bank}]", f"{scope}.port_write", None),
             (f"port_row[{bank}]", f"{scope}.port_address", 8),
-            (f"bank_read_data[{bank}]", f"{scope}.read_data", 64),
         ]
+    for pair in range(BANKS // 2):
+        probes.append((f"pair_read_data[{pair}]", f"u_pass_buffer.gen_pair[{pair}].read_data", 64))
     for group in range(GROUPS):
         probes.append((f"launch_data[{group}]", f"u_crossbar.gen_launch[{group}].launch_data", 64))
     return probes
