@@ -7,7 +7,7 @@ PARTITION_NETLIST ?= build/beam_group/2_place.v
 TOP_NETLIST       ?= build/bif_top/2_place.v
 CHECKS_WORK       ?= build/checks
 
-.PHONY: checks check-scan check-reset check-reset-netlist check-slvt \
+.PHONY: check-overflow checks check-scan check-reset check-reset-netlist check-slvt \
         scan-trace-beam_group scan-trace-bif_top reset-models \
         slvt-beam_group slvt-bif_top
 
@@ -69,3 +69,15 @@ latency-probes:
 	    --partition $(LATENCY_PARTITION_NETLIST) --out $(LATENCY_WORK)/netlist
 	python3 scripts/scan_shift.py --level bif_top --netlist $(LATENCY_WORK)/netlist/bif_top.v \
 	    --partition $(LATENCY_WORK)/netlist/beam_group.v --out $(LATENCY_WORK)/netlist --models-only
+
+# ============================================================================
+# Global-route overflow
+# ============================================================================
+
+# The top's route stage writes its overflow before and after repair; both
+# must be zero. The partition's stage stops on any overflow by itself.
+check-overflow:
+	@test -s build/bif_top/reports/4_route.overflow || { echo "FAIL no overflow figures of bif_top"; exit 1; }
+	@awk 'NF != 2 || $$2 !~ /^[0-9]+$$/ { bad = 1; next } $$2 > 0 { over = 1 } { print "bif_top global route " $$1 ": " $$2 } \
+	    END { if (bad || NR != 2) { print "FAIL unreadable overflow figures"; exit 1 } if (over) { print "FAIL overflow"; exit 1 } print "PASS" }' \
+	    build/bif_top/reports/4_route.overflow

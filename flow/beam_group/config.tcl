@@ -128,13 +128,16 @@ set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # Each SRAM is clocked this far ahead of its port registers, from a tap
 # buffer fed by a tree net no further than the reach. The tap's drive is
 # stepped through the masters, slowest first, to land between the levels
-# of the tree. The lead is counted at the slow corner.
+# of the tree. The lead is counted at the fast corner, where the SRAM
+# inputs' hold binds; counted at the slow one it fell to 10 to 26 ps at
+# the fast corner and left 502 of 592 SRAM inputs behind hold buffers.
 set sram_clock_pin  clk
 set sram_lead       50.0
 set tap_masters     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
                      BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set tap_buffer      BUFx8_ASAP7_75t_L
-set tap_reach       70.0
+# At 70 um two SRAMs could not reach the early tree net
+set tap_reach       100.0
 set tap_delay       40.0
 set tap_tolerance   5.0
 set tap_rounds      6

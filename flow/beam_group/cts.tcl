@@ -39,8 +39,8 @@ estimate_parasitics -placement
 # SRAM taps
 # ============================================================================
 
-# Taps are timed at the slow corner
-set arrival_scene [lindex $corners 0]
+# Taps are timed at the fast corner
+set arrival_scene [lindex $corners 1]
 set taps [add_macro_taps $srams $sram_clock_pin clk $tap_buffer $tap_reach $sram_lead $tap_delay]
 global_connect
 detailed_placement

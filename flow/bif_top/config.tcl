@@ -39,6 +39,11 @@ set pin_channel     10.0
 set north_end       10.0
 set south_end       6.0
 
+# Rows of the middle band next to each bank row, and its ends at the
+# channel mouths, kept free of placement
+set band_edge_depth     2.16
+set channel_mouth_depth 4.32
+
 # The utilization rule is the partition's, the top is sized by its partitions
 set target_util     0.54
 set util_tolerance  0.0
@@ -91,14 +96,17 @@ set tap_distance    25
 # carry the supply from the bumps, 50 um apart. With M7 at 10.8 um and M8
 # at 25 um the static drop reached 3.4% over the partitions, against the
 # top's 2.5% share; halving both pitches doubles the vias into each
-# partition and brought it to 1.8%. The M7 offset keeps every strap at
-# least 0.4 um clear of the banks' halo edges, where the rows and their M2
-# rails end: a strap across that edge got a 5-cut stack whose M5 pad is
-# 0.336 um wide, an even multiple of the minimum width (M5.W.3).
+# partition and brought it to 1.8%.
+#
+# The stacks from the rails and the banks' bars to M7 are at most two and
+# four cuts wide. At the full strap width of seven cuts the rail stacks
+# closed M3 and M5 under every strap, a fifth of the middle band, and a
+# strap that ended over a row end got five cuts, whose M5 pad of 0.336 um
+# is an even multiple of the minimum width (M5.W.3).
 set rail_width      0.018
 set m7_width        0.544
 set m7_pitch        5.4
-set m7_offset       1.95
+set m7_offset       3.0
 set m8_width        1.6
 set m8_pitch        12.5
 set m8_offset       6.0
@@ -109,6 +117,8 @@ set m9_offset       6.0
 # Cut pitches that keep pdngen's via arrays within the V6 and V8 spacing
 set v6_cut_pitch    0.078
 set v8_cut_pitch    0.114
+set rail_cuts       2
+set bar_cuts        4
 
 # ============================================================================
 # Routing
@@ -138,6 +148,7 @@ set fill_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_S
 # and the repairs at global route add a further fifth of its cells there.
 # At 0.55 its routing overflowed before and after those repairs.
 set place_density   0.40
+set place_route_target 0.85
 set scan_chains     9
 set core_chains     8
 set scan_band       5.4

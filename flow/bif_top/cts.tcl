@@ -4,7 +4,9 @@
 
 source flow/common/libraries.tcl
 source flow/common/checks.tcl
+source flow/common/regions.tcl
 source flow/common/clocks.tcl
+source flow/common/scan.tcl
 source flow/common/reports.tcl
 source flow/bif_top/config.tcl
 source flow/bif_top/latency.tcl
@@ -76,6 +78,7 @@ set arrival_scene $bank_corner
 set bank_taps [add_macro_taps $banks $bank_clock_pin clk $tap_buffer $tap_reach $bank_lead $tap_delay]
 
 global_connect
+join_regions
 detailed_placement
 
 # A tap's own delay follows the length of its input wire, so a tap can
@@ -157,6 +160,75 @@ while 1 {
 }
 puts "idle clock buffers removed: $removed"
 
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+set block       [ord::get_db_block]
+set async_ports {rst_n presetn}
+
+proc centre_of {items} {
+    set x 0.0
+    set y 0.0
+    foreach item $items {
+        set box [$item getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]
+}
+
+proc distance {a b} {
+    expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}
+}
+
+# The chains are stitched once the tree is built, so that each keeps the
+# flops of one leaf together. Stitched by location alone at placement, half
+# of the hold buffers sat on shift paths between leaves.
+#
+# Chains 0 to 7 enter partition chain j of u_group(k/2) straight from
+# scan_in, as the RTL connects it, and run on from the partition's scan_out
+# through a share of the top's clk flops to the chain's port. The partition
+# pins keep their RTL drivers, so equivalence compares them unchanged. Each
+# chain takes the nearest free share of flops, starting at the partition.
+set domain [clock_domain_flops clk]
+set pieces [split_balanced [order_by_location $domain $scan_band] $core_chains]
+
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set group [$block findInst "u_group[expr {$chain / 2}]"]
+    set exit [$group findITerm "scan_out\[[expr {$chain % 2}]\]"]
+    set target [centre_of [list $exit]]
+
+    set best -1
+    for {set index 0} {$index < [llength $pieces]} {incr index} {
+        set piece [lindex $pieces $index]
+        if {$piece eq {}} {
+            continue
+        }
+        set gap [distance [centre_of $piece] $target]
+        if {$best < 0 || $gap < $best_gap} {
+            set best $index
+            set best_gap $gap
+        }
+    }
+    set piece [lindex $pieces $best]
+    set pieces [lreplace $pieces $best $best {}]
+    if {[distance [centre_of [lrange $piece 0 0]] $target] > [distance [centre_of [lrange $piece end end]] $target]} {
+        set piece [lreverse $piece]
+    }
+
+    set length [stitch_chain [group_by_clock_net $piece] [$exit getNet] "scan_out\[$chain\]" $domain $async_ports]
+    puts "scan chain $chain: [$group getName]/[[$exit getMTerm] getName] then $length top flops"
+}
+
+# Chain 8 holds the register port's pclk flops alone
+set domain [clock_domain_flops pclk]
+set source [$block findBTerm "scan_in\[$core_chains\]"]
+set length [stitch_chain [group_by_clock_net [order_by_location $domain $scan_band]] [$source getNet] "scan_out\[$core_chains\]" $domain $async_ports]
+puts "scan chain $core_chains: $length flops"
+
+
+join_regions
 detailed_placement
 estimate_parasitics -placement
 
@@ -167,8 +239,8 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints_strictly $::env(SDC)
 
-# Unread register-port inputs (the byte address bits, the top write data
-# bits and the enable) count as unconstrained endpoints once their delay
+# Unread register-port inputs (the byte address bits and the top write
+# data bits) count as unconstrained endpoints once their delay
 # names a reference pin. Anything else stops the flow.
 if {![check_setup -verbose -no_clock -generated_clocks -loops]} {
     error "unclocked endpoints, generated clocks or loops"
@@ -186,6 +258,7 @@ foreach port [get_ports -filter "direction == input"] {
 
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+join_regions
 
 detailed_placement
 check_placement

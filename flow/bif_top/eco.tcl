@@ -4,6 +4,7 @@
 
 source flow/common/libraries.tcl
 source flow/common/checks.tcl
+source flow/common/regions.tcl
 source flow/common/eco.tcl
 source flow/common/reports.tcl
 source flow/bif_top/config.tcl
@@ -46,6 +47,7 @@ if {[eco_total $findings] > 0} {
     repair_design
     repair_timing -setup
     repair_timing -hold -hold_margin $route_hold_margin
+    join_regions
     repair_antennas -iterations $antenna_rounds
     detailed_placement
     puts "nets cleared for rerouting: [clear_changed_wires $record]"

@@ -224,14 +224,20 @@ foreach inst $banks {
     dict lappend pin_channels [list $x0 [$box yMin] [expr {$x0 + $gap}] [$box yMax]] $inst
 }
 
-# Registers of the wrapper by name, and the gates on the macro's own pins
+# Registers of the wrapper and of the pair's read register by name, and
+# the gates on the macro's own pins
 proc bank_cells {macro} {
     set block [ord::get_db_block]
     set wrapper [string map {u_sram.u_macro ""} [$macro getName]]
+    if {![regexp {^(.*)gen_bank(\\?)\[(\d+)(\\?)\]\.u_bank\.$} $wrapper -> parent open bank close]} {
+        error "bank index not found in [$macro getName]"
+    }
+    set pair_register "${parent}gen_pair${open}\[[expr {$bank / 2}]${close}\]."
     set cells {}
     foreach cell [$block getInsts] {
-        if {![$cell isBlock] && [string first $wrapper [$cell getName]] == 0} {
-            dict set cells [$cell getName] $cell
+        set name [$cell getName]
+        if {![$cell isBlock] && ([string first $wrapper $name] == 0 || [string first $pair_register $name] == 0)} {
+            dict set cells $name $cell
         }
     }
     foreach pin [$macro getITerms] {
@@ -263,6 +269,40 @@ dict for {channel macros} $pin_channels {
     incr index
 }
 puts "bank cells held in their pin channels: $held"
+
+# ============================================================================
+# Middle band edges
+# ============================================================================
+
+# The bank read data leaves each pin channel at its mouth and turns along
+# the middle band to the bank select, whose cells the placer packed into
+# the rows next to the banks. Global routing then overflowed there, since
+# the banks close M1 to M4 beside it. Soft blockages on those rows keep
+# routing room along both edges of the band: the global placer leaves them
+# empty, and legalization may still use them. A density limit instead
+# fails the placement check on the taps under it.
+set south_top    [tcl::mathfunc::min {*}[lmap inst $banks {expr {[[$inst getBBox] yMax]}}]]
+set north_bottom [tcl::mathfunc::max {*}[lmap inst $banks {expr {[[$inst getBBox] yMin]}}]]
+set west_end     [tcl::mathfunc::min {*}[lmap inst $banks {expr {[[$inst getBBox] xMin]}}]]
+set east_end     [tcl::mathfunc::max {*}[lmap inst $banks {expr {[[$inst getBBox] xMax]}}]]
+set edge [ord::microns_to_dbu $band_edge_depth]
+foreach {y0 y1} [list $south_top [expr {$south_top + $edge}] [expr {$north_bottom - $edge}] $north_bottom] {
+    create_blockage -region [lmap value [list $west_end $y0 $east_end $y1] {ord::dbu_to_microns $value}] -soft
+}
+
+# The ingress and the west copies' codes enter the middle band from the
+# west channel, and the codes leave it into the east channel. Cells at
+# those mouths crowded the buses that turn there.
+set mouth [ord::microns_to_dbu $channel_mouth_depth]
+foreach channel [lrange $channels 0 1] {
+    lassign $channel x0 y0 x1 y1
+    if {$x1 < $east_end} {
+        set box [list $x1 $y0 [expr {$x1 + $mouth}] $y1]
+    } else {
+        set box [list [expr {$x0 - $mouth}] $y0 $x0 $y1]
+    }
+    create_blockage -region [lmap value $box {ord::dbu_to_microns $value}] -soft
+}
 
 # ============================================================================
 # Taps

@@ -27,7 +27,7 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $v6_cut_pitch -max_columns $rail_cuts
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
@@ -40,6 +40,6 @@ define_pdn_grid -name partitions -macro -cells $partition -voltage_domains CORE 
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 define_pdn_grid -name banks -macro -cells $bank_master -voltage_domains CORE -halo $macro_halo
-add_pdn_connect -grid banks -layers {M4 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid banks -layers {M4 M7} -cut_pitch $v6_cut_pitch -max_columns $bar_cuts
 
 pdngen

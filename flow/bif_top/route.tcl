@@ -4,6 +4,7 @@
 
 source flow/common/libraries.tcl
 source flow/common/checks.tcl
+source flow/common/regions.tcl
 source flow/common/reports.tcl
 source flow/bif_top/config.tcl
 source flow/bif_top/constraints.tcl
@@ -133,9 +134,11 @@ proc demand_report {file} {
 
 demand_report $results/reports/4_route.demand
 
-if {$overflow > 0} {
-    error "global route left an overflow of $overflow, see $results/reports/4_route.congestion"
-}
+# The figures go to a report that make check-overflow holds to zero. The
+# stage goes on, so that a layout with a small overflow is still routed
+# and judged.
+set figures [open $results/reports/4_route.overflow w]
+puts $figures "first $overflow"
 
 # ============================================================================
 # Repair on global routes
@@ -148,6 +151,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $route_hold_margin
+join_regions
 detailed_placement
 file delete $results/reports/4_groute.congestion
 global_route -end_incremental -congestion_report_file $results/reports/4_groute.congestion
@@ -168,12 +172,8 @@ if {[file exists $results/reports/4_groute.congestion]} {
     close $file
 }
 puts "global route overflow after repair: $overflow"
-
-# Only the first route is held to no overflow. Each code pin of the east
-# partitions drives at most 23 fF and needs a buffer near it, which can only
-# stand in the rows at the east channel mouth, so these nets turn back
-# through the mouth. The route after repair may use part of the
-# adjustment's reserve there, and the detailed route below decides.
+puts $figures "repaired $overflow"
+close $figures
 
 set wns [worst_slack -max]
 if {$wns < $route_wns_floor} {

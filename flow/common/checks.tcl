@@ -18,8 +18,26 @@ proc read_constraints_strictly {sdc} {
     }
 }
 
-proc check_timing_setup {} {
-    if {![check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops]} {
+proc check_timing_setup {{open_pin ""}} {
+    utl::teeStringBegin
+    set clean [check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops]
+    set text [utl::teeStringEnd]
+    if {$clean} {
+        return
+    }
+
+    # Scan inputs that the chains will reach later may stand open; every
+    # other line of the report stops the flow
+    set others 0
+    foreach line [split $text \n] {
+        set pin [string trim $line]
+        if {$pin eq "" || [regexp {unconstrained endpoints\.?$} $pin] ||
+            ($open_pin ne "" && [string match $open_pin $pin] && [string first " " $pin] < 0)} {
+            continue
+        }
+        incr others
+    }
+    if {$open_pin eq "" || $others > 0} {
         error "unconstrained or unclocked endpoints"
     }
 }

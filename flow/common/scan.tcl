@@ -101,6 +101,21 @@ proc order_by_location {insts band} {
     return $ordered
 }
 
+# Keeps the flops of one clock net together, in the order in which the
+# list first reaches each net, so that a chain changes leaf as seldom as
+# it can and its shift paths meet hold without buffers
+proc group_by_clock_net {insts} {
+    set groups [dict create]
+    foreach inst $insts {
+        dict lappend groups [[$inst findITerm CLK] getNet] $inst
+    }
+    set ordered {}
+    dict for {net members} $groups {
+        lappend ordered {*}$members
+    }
+    return $ordered
+}
+
 # Cuts an ordered list into pieces whose lengths differ by one at most
 proc split_balanced {items pieces} {
     set total [llength $items]
