@@ -181,7 +181,8 @@ final-bif_top:     $(TOP)/final.gds $(TOP)/pictures/6_final.png
 
 $(TOP)/stamps/floorplan: FORCE $(TOP)/synth/bif_top.v $(BG)/stamps/views $(FLOW_COMMON) \
         flow/bif_top/config.tcl flow/bif_top/floorplan.tcl flow/bif_top/grid.tcl \
-        | $(BG)/views/beam_group.lef
+        | $(BG)/views/beam_group.lef $(BG)/views/beam_group_SS.lib $(BG)/views/beam_group_FF.lib \
+          $(BG)/views/beam_group_TT.lib
 	$(write_stamp)
 
 $(TOP)/1_floorplan.odb: $(TOP)/stamps/floorplan
@@ -253,11 +254,20 @@ ci-flow: place-beam_group check-floorplan-beam_group
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
 
 pictures: $(BG)/pictures/2_place.png $(BG)/pictures/6_final.png $(TOP)/pictures/2_place.png \
-          $(TOP)/pictures/6_final.png
+          $(TOP)/pictures/6_final.png $(TOP)/pictures/congestion_3_cts.png
 
 $(BG)/pictures/%.png: $(BG)/%.odb
 	@mkdir -p $(@D)
 	LEVEL=beam_group DEF=$(BG)/$*.def IMAGE=$@ WIDTH=800 $(PICTURE) > $(BG)/logs/picture_$*.log 2>&1
+
+# Global-route usage of each gcell on the database that the route stage
+# starts from. The picture session needs the viewer's data model, hence
+# -gui on an offscreen display.
+$(TOP)/pictures/congestion_%.png: $(TOP)/%.odb scripts/congestion_picture.tcl scripts/congestion_picture.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEVEL=bif_top DEF=$(TOP)/$*.def GRID=$(TOP)/pictures/congestion_$*.csv \
+	    openroad -gui -exit scripts/congestion_picture.tcl > $(TOP)/logs/congestion_$*.log 2>&1
+	python3 scripts/congestion_picture.py $(TOP)/pictures/congestion_$*.csv $@ 3
 
 $(TOP)/pictures/%.png: $(TOP)/%.odb
 	@mkdir -p $(@D)

@@ -1,5 +1,5 @@
 # ============================================================================
-# congestion_picture.tcl  global-route congestion map of a placed layout
+# congestion_picture.tcl  global-route congestion grid of a placed layout
 # ============================================================================
 
 source flow/common/libraries.tcl
@@ -8,18 +8,19 @@ source flow/$::env(LEVEL)/config.tcl
 read_physical_views $macro_lefs
 read_def $::env(DEF)
 
-# The router's own figures are in the stage log; this picture repeats
-# its global route with the stage's layers and adjustment
+# The stage log holds the router's own figures. This session repeats the
+# global route with the stage's layers and reserve and writes the usage of
+# each gcell and the macro outlines for the picture.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -allow_congestion
-gui::set_heatmap Routing rebuild
-gui::set_heatmap Routing ShowNumbers 0
+gui::dump_heatmap Routing $::env(GRID)
 
-save_image -width $::env(WIDTH) \
-    -display_option {{Nets/Power} false} \
-    -display_option {{Nets/Ground} false} \
-    -display_option {{Nets/Signal} false} \
-    -display_option {{Nets/Clock} false} \
-    -display_option {{Heat Maps/Routing Congestion} true} \
-    $::env(IMAGE)
+set file [open $::env(GRID).macros w]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isBlock]} {
+        set box [$inst getBBox]
+        puts $file [join [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] ,]
+    }
+}
+close $file

@@ -33,7 +33,7 @@ proc read_timing_views {corner macros} {
         }
     }
     foreach macro $macros {
-        read_liberty $macro
+        read_liberty [corner_view $macro $corner]
     }
 
     # The constraints drive the ports from an RVT buffer, which is never placed
@@ -43,6 +43,19 @@ proc read_timing_views {corner macros} {
 # ============================================================================
 # Timing views of several corners
 # ============================================================================
+
+# A partition has a view of its own for each corner, written in a session
+# of its own, and is named here by its slow view. Loaded for every corner,
+# the slow view gave the top's hold repair the slow clock-to-output.
+proc corner_view {view corner} {
+    if {[string match *_SS.lib $view]} {
+        set view [string map [list _SS.lib _$corner.lib] $view]
+        if {![file exists $view]} {
+            error "no $corner view: $view"
+        }
+    }
+    return $view
+}
 
 # Setup is repaired at the first corner named and hold at all of them
 proc read_corner_views {corners macros} {
@@ -57,7 +70,7 @@ proc read_corner_views {corners macros} {
             }
         }
         foreach macro $macros {
-            read_liberty -corner $corner $macro
+            read_liberty -corner $corner [corner_view $macro $corner]
         }
         read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_2*.lib*]
     }
