@@ -13,7 +13,7 @@ TOP := build/bif_top
 
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 
-.PHONY: all ci signoff ci-flow pictures check-floorplan clock-reports \
+.PHONY: all ci signoff ci-flow pictures check-floorplan clock-reports views views-bif_top \
         synth-beam_group floorplan-beam_group place-beam_group views-beam_group \
         cts-beam_group route-beam_group eco-beam_group final-beam_group \
         synth-bif_top floorplan-bif_top place-bif_top cts-bif_top route-bif_top eco-bif_top final-bif_top \
@@ -77,7 +77,8 @@ route-beam_group:     $(BG)/4_route.odb
 eco-beam_group:       $(BG)/5_eco.odb
 final-beam_group:     $(BG)/final.gds $(BG)/pictures/6_final.png
 views-beam_group:     $(BG)/views/beam_group.lef $(BG)/views/beam_group_SS.lib $(BG)/views/beam_group_TT.lib \
-                      $(BG)/views/beam_group_FF.lib $(BG)/final.v $(BG)/final.spef
+                      $(BG)/views/beam_group_FF.lib $(BG)/final.v $(BG)/final.spef $(BG)/final.gds \
+                      $(BG)/views/beam_group_func.sdc $(BG)/views/beam_group_shift.sdc
 
 $(BG)/stamps/floorplan: FORCE $(BG)/synth/beam_group.v $(FLOW_COMMON) \
         flow/beam_group/config.tcl flow/beam_group/floorplan.tcl flow/beam_group/grid.tcl
@@ -136,6 +137,10 @@ $(BG)/views/beam_group.lef: $(BG)/stamps/views
 $(BG)/views/beam_group_%.lib: $(BG)/stamps/views
 	$(call run_stage,flow/beam_group/timing_model.tcl,$(BG)/logs/timing_model_$*.log,CORNER=$* SDC=constraints/beam_group_func.sdc)
 
+# Stand-alone constraints of each mode, as the timer writes them back
+$(BG)/views/beam_group_%.sdc: $(BG)/stamps/views constraints/beam_group_%.sdc flow/common/write_constraints.tcl
+	$(call run_stage,flow/common/write_constraints.tcl,$(BG)/logs/constraints_$*.log,LEVEL=beam_group MODE=$*)
+
 # ============================================================================
 # Clock reports
 # ============================================================================
@@ -178,6 +183,9 @@ cts-bif_top:       $(TOP)/3_cts.odb
 route-bif_top:     $(TOP)/4_route.odb
 eco-bif_top:       $(TOP)/5_eco.odb
 final-bif_top:     $(TOP)/final.gds $(TOP)/pictures/6_final.png
+views-bif_top:     $(TOP)/views/bif_top.lef $(TOP)/views/bif_top_SS.lib $(TOP)/views/bif_top_TT.lib \
+                   $(TOP)/views/bif_top_FF.lib $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds \
+                   $(TOP)/views/bif_top_func.sdc $(TOP)/views/bif_top_shift.sdc
 
 $(TOP)/stamps/floorplan: FORCE $(TOP)/synth/bif_top.v $(BG)/stamps/views $(FLOW_COMMON) \
         flow/bif_top/config.tcl flow/bif_top/floorplan.tcl flow/bif_top/grid.tcl \
@@ -220,6 +228,20 @@ $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/6_final.odb
 $(TOP)/6_final.odb: $(TOP)/stamps/final
 	$(call run_stage,flow/bif_top/final.tcl,$(TOP)/logs/6_final.log,SDC=constraints/bif_top_func.sdc)
 
+# Views of the final top for the chip, one corner a session
+$(TOP)/stamps/views: FORCE $(TOP)/stamps/final $(BG)/stamps/views flow/bif_top/abstract.tcl \
+        flow/bif_top/timing_model.tcl | $(TOP)/6_final.odb
+	$(write_stamp)
+
+$(TOP)/views/bif_top.lef: $(TOP)/stamps/views
+	$(call run_stage,flow/bif_top/abstract.tcl,$(TOP)/logs/abstract.log,)
+
+$(TOP)/views/bif_top_%.lib: $(TOP)/stamps/views
+	$(call run_stage,flow/bif_top/timing_model.tcl,$(TOP)/logs/timing_model_$*.log,CORNER=$* SDC=constraints/bif_top_func.sdc)
+
+$(TOP)/views/bif_top_%.sdc: $(TOP)/stamps/views constraints/bif_top_%.sdc flow/common/write_constraints.tcl
+	$(call run_stage,flow/common/write_constraints.tcl,$(TOP)/logs/constraints_$*.log,LEVEL=bif_top MODE=$*)
+
 # The four partitions take their own merged layout, the banks stay empty
 $(TOP)/stamps/gds: FORCE $(TOP)/stamps/final $(BG)/stamps/gds scripts/merge_gds.py | $(TOP)/6_final.odb $(BG)/final.gds
 	$(write_stamp)
@@ -246,6 +268,11 @@ check-floorplan-bif_top: $(TOP)/final.def
 
 # The partition through placement, as every landing runs it
 ci-flow: place-beam_group check-floorplan-beam_group
+
+# Hand-off views of both levels, each abstract held to its layout
+views: views-beam_group views-bif_top
+	python3 scripts/lef_check.py $(BG)/views/beam_group.lef $(BG)/final.def --supply-layer M6 --top-layer M6
+	python3 scripts/lef_check.py $(TOP)/views/bif_top.lef $(TOP)/final.def --supply-layer M9 --top-layer M7
 
 # ============================================================================
 # Pictures

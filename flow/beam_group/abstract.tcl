@@ -4,6 +4,7 @@
 
 source flow/common/libraries.tcl
 source flow/beam_group/config.tcl
+source flow/common/abstract.tcl
 
 set_thread_count 4
 set results build/$level
@@ -80,3 +81,4 @@ set file [open $results/views/$level.lef w]
 puts -nonewline $file [join $output \n]
 close $file
 puts "code pin layer closed by [llength $pin_rects] rectangles"
+keep_supply_layer $results/views/$level.lef M6
