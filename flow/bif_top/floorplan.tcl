@@ -291,8 +291,9 @@ foreach {y0 y1} [list $south_top [expr {$south_top + $edge}] [expr {$north_botto
 }
 
 # The ingress and the west copies' codes enter the middle band from the
-# west channel, and the codes leave it into the east channel. Cells at
-# those mouths crowded the buses that turn there.
+# west channel, and the codes leave it into the east channel. The pair
+# read data leaves each bank pin channel into the band. Cells at those
+# mouths crowded the buses that turn there.
 set mouth [ord::microns_to_dbu $channel_mouth_depth]
 foreach channel [lrange $channels 0 1] {
     lassign $channel x0 y0 x1 y1
@@ -300,6 +301,15 @@ foreach channel [lrange $channels 0 1] {
         set box [list $x1 $y0 [expr {$x1 + $mouth}] $y1]
     } else {
         set box [list [expr {$x0 - $mouth}] $y0 $x0 $y1]
+    }
+    create_blockage -region [lmap value $box {ord::dbu_to_microns $value}] -soft
+}
+dict for {channel macros} $pin_channels {
+    lassign $channel x0 y0 x1 y1
+    if {$y1 <= $south_top} {
+        set box [list $x0 $y1 $x1 [expr {$y1 + $mouth}]]
+    } else {
+        set box [list $x0 [expr {$y0 - $mouth}] $x1 $y0]
     }
     create_blockage -region [lmap value $box {ord::dbu_to_microns $value}] -soft
 }

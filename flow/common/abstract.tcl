@@ -18,6 +18,9 @@ proc keep_supply_layer {path layer} {
         if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
             set supply [expr {$name in {VDD VSS}}]
             set keep 1
+        } elseif {[regexp {^\s*(OBS|END\s+\S+)\s*$} $line]} {
+            set supply 0
+            set keep 1
         } elseif {$supply && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
             set keep [expr {$name eq $layer}]
         } elseif {$supply && [regexp {^\s*END\s*$} $line]} {
