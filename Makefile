@@ -351,5 +351,8 @@ signoff: final-beam_group views-beam_group final-bif_top signoff/bif_top.feeds.t
 	$(SUBMAKE) flat-timing || failed="$$failed flat-timing"; \
 	$(SUBMAKE) ir-split || failed="$$failed ir-split"; \
 	$(SUBMAKE) check-floorplan || failed="$$failed floorplan"; \
+	$(SUBMAKE) check-overflow || failed="$$failed overflow"; \
+	$(SUBMAKE) check-nested-pads || failed="$$failed nested-pads"; \
+	$(SUBMAKE) views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
