@@ -153,5 +153,5 @@ reason = "no register has bits 31 to 28, which read zero"
 
 [[allow]]
 what   = "unread_input"
-names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "registers are word-aligned and at most 28 bits wide, and an access starts on apb_psel alone"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned and at most 28 bits wide"

@@ -199,6 +199,11 @@ set hold_margin     5.0
 # uncertainty of 8 ps is the hold margin.
 set route_hold_margin -0.1
 
+# Port inputs at the fast corner, held apart in the ECO stage
+set port_hold_margin 10.0
+set port_hold_corner FF
+set port_hold_cell   HB1xp67_ASAP7_75t_L
+
 # ============================================================================
 # Checks
 # ============================================================================

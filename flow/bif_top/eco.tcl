@@ -34,6 +34,22 @@ extract_for_timing $results/parasitics/5_eco_before.spef
 set findings [eco_findings]
 puts "ECO findings: $findings"
 
+# The port budgets count from the mean clock arrival, which this session
+# reads with both corners loaded and sign-off with one. At the fast corner
+# the first flop of the pclk chain met hold by 7.2 ps here and missed it by
+# 0.6 ps in sign-off, so port inputs are held to a margin at that corner.
+proc port_hold_endpoints {margin corner} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -corner $corner \
+            -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
+        lappend pins [get_full_name [get_property $path endpoint]]
+    }
+    return [lsort -unique $pins]
+}
+set port_pins [port_hold_endpoints $port_hold_margin $port_hold_corner]
+dict set findings port_hold [llength $port_pins]
+puts "port inputs under the hold margin at $port_hold_corner: [llength $port_pins]"
+
 # ============================================================================
 # Repair round
 # ============================================================================
@@ -44,6 +60,9 @@ if {[eco_total $findings] > 0} {
     set record [placement_record]
 
     global_route -start_incremental
+    foreach pin $port_pins {
+        insert_buffer -buffer_cell $port_hold_cell -load_pins [list $pin] -buffer_name port_hold -net_name port_hold
+    }
     repair_design
     repair_timing -setup
     repair_timing -hold -hold_margin $route_hold_margin
