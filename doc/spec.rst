@@ -108,9 +108,9 @@ E1      splitter stage 1                bank port register beside
                                         bank c mod 8
 E2      splitter stage 2                SRAM samples the address,
                                         access 218 ps (estimate)
-E3      fresh delay                     bank read register beside the   write register beside the
-                                        bank                            bank
-E4      fresh delay                     bank select register (8 to 1)   SRAM samples the write
+E3      fresh delay                     pair read register in the pin   write register beside the
+                                        channel of banks 2p and 2p+1    bank
+E4      fresh delay                     bank select register (4 to 1)   SRAM samples the write
                                         in the crossbar
 E5      rotation register in the        rotation register in the
         crossbar                        crossbar
@@ -123,8 +123,11 @@ A write of column c at E4 meets only the reads of columns c+1 and c+2, which
 lie in other banks, so the banks need no arbitration. The read of column c at
 E2 always comes before its write. Tail beats neither read nor write the pass
 buffer. Read data is taken only in the cycle after a read, because the output
-of an idle SRAM is undefined. The bank read register is the stage to remove
-if another stage must be split later.
+of an idle SRAM is undefined. The two banks of a pair face one pin channel and
+are never read in the same cycle, so they share one read register in that
+channel, which takes the output of the bank that was read. Each channel then
+sends one 128-bit word to the bank select, not two. The pair read register is
+the stage to remove if another stage must be split later.
 
 The sequencer keeps the previous sweep's length, which a core reset clears to
 zero. A column at or beyond that length reads zero buffered shares, so that a
@@ -156,8 +159,8 @@ bif_top       sequencer                     sweep state, column counter, tail, r
                                             write addresses, ``rin_ready``
 bif_top       ingress                       landing and transport registers                      400
 bif_top       pass splitter                 16 multipliers of 8 x 9 bits in two stages         5,500
-bif_top       pass buffer                   eight bank wrappers with port, write and read      2,800
-                                            registers
+bif_top       pass buffer                   eight bank wrappers with port and write            2,800
+                                            registers, four pair read registers
 bif_top       crossbar                      bank select, fresh delay, rotation, launch         2,900
                                             registers
 bif_top       egress                        321 output registers at the east pins                700
@@ -346,17 +349,16 @@ rows, the middle band and, through the two channels, the west and east bands.
 The top's flops are balanced to the partition's internal insertion delay,
 as the partition's timing view gives it.
 
-Each SRAM's clock pin is fed about 50 ps before its port registers, from an
-earlier tap on its clock branch, at both levels. Each SRAM input needs about
-50 ps of hold at each corner (estimate). With the SRAM clock 50 ps late, data
-launched at 0 ps would have to stay until 100 ps, which doubles the hold
-shortfall that buffers must fill. With the early tap the hold window closes
-near 0 ps, and the clock-to-output delay of the port registers covers it. The
-50 ps is taken from the setup slack of the SRAM inputs, which is large because
-the port registers stand beside their SRAM. The read data also leaves 50 ps
-earlier. This adds setup slack at the read register and removes 50 ps of its
-hold margin, which the 218 ps access (estimate) covers. Hold buffers that remain are counted
-in the unit sizes of section 4.
+Each SRAM's clock pin hangs on a tap buffer of its own beside the pin, fed
+from an earlier net of the register tree, so that the SRAM is clocked ahead
+of its port registers at both levels. Each SRAM input needs 50 ps of hold at
+every corner (estimate). A late SRAM clock would add to that shortfall, while
+an early one takes it out of the setup slack of the SRAM inputs, which is
+large because the port registers stand beside their SRAM. The read data then
+leaves as much earlier, which the 218 ps access (estimate) covers. The tap
+target is a lead of 50 ps, counted at FF at both levels, where the hold of
+the SRAM inputs binds. The range of leads that the SRAM timing allows is derived in section
+8.4. Hold buffers that remain are counted in the unit sizes of section 4.
 
 Timing budgets
 ==============
@@ -409,6 +411,110 @@ SRAM timing
 The SRAM macros have a single typical timing view. Their arcs therefore take a
 10% derate instead of the 5% on cells and nets, and each SRAM timing figure
 is an estimate.
+
+SRAM clock lead
+---------------
+
+The lead of an SRAM is the mean clock latency of its port registers less the
+clock latency of its clock pin, each latency being the middle of the early
+and late arrival. The SRAM clock and the port register clocks part below
+the tap net, and their unshared paths scale differently with the corner,
+so the lead at SS is 1.6 to 2.9 times that at FF. The lead is therefore
+held against a window at each corner.
+
+The SRAM figures are read from the kit's Liberty views of
+``fakeram_256x64`` and ``fakeram_256x128``, which give the same values for
+both. The views are typical-only estimates (0.7 V, 25 C), serve every
+corner and take the 10% derate of section 8.3. The figures are listed
+below.
+
+=========================  ========  ==========================================
+Figure                     Value     Use
+=========================  ========  ==========================================
+Setup time, every input    50 ps     setup at the SRAM inputs
+Hold time, every input     50 ps     hold at the SRAM inputs
+Clock to read data         218 ps    196.2 ps early and 239.8 ps late after
+                                     derate
+Minimum clock period       157 ps    not binding at 941 ps
+=========================  ========  ==========================================
+
+Every table in the views is flat over input slews of 9 to 227 ps and loads
+of 5 to 500 fF, so the figures hold for any pin slew in the design.
+
+A lead grown by d adds d to the hold slack of the SRAM inputs and to the
+setup slack of the read data, and takes d from the setup slack of the SRAM
+inputs and from the hold slack of the read data. Hold is repaired to a
+margin of zero, so with S the worst slack of each check at the measured
+lead L, the window is::
+
+    L_min = L - min(S_input_hold, S_read_setup)
+    L_max = L + min(S_input_setup, S_read_hold)
+
+Written out, the lower bound from hold at the SRAM inputs is::
+
+    L_min = t_hold + u_hold - (t_cq + d_min) + k_in - c_in
+
+where ``t_hold`` is the SRAM's 50 ps, ``u_hold`` the 8 ps hold uncertainty,
+``t_cq`` the minimum clock-to-output delay of the launching port register
+and ``d_min`` the minimum wire and cell delay from it to the SRAM pin. The
+clock term ``k_in`` is the SRAM pin's late latency less its middle, plus
+the port registers' mean less the launching register's early latency, and
+``c_in`` is the credit for the clock path that the two share. The clock
+term stands for the 5% early and late derates on the clock paths, so it
+grows with the depth of the tree. The upper bounds are::
+
+    L_max(setup) = T - u_setup - t_setup - (t_cq + d_max) - k_setup + c_setup
+    L_max(read)  = t_access_min + d_read - t_hold_read - u_hold - k_read + c_read
+
+where T is the 941 ps period, ``u_setup`` the 30 ps setup uncertainty,
+``t_access_min`` the derated 196.2 ps, ``d_read`` the wire to the read
+register and ``t_hold_read`` that register's hold time (5 to 9 ps). The
+clock term ``k_setup`` is the SRAM pin's middle less its early latency,
+plus the launching register's late latency less the port registers' mean.
+The clock term ``k_read`` is the same SRAM term plus the read register's
+late latency less the port registers' mean. Each ``c`` is the credit of the
+check's shared clock path. The read registers stand behind clock gates and
+are clocked after the port registers, which lowers the read bound.
+
+The terms are measured on the final layouts with their extracted
+parasitics, one mode and corner a session, by make clock-reports, which
+writes them for every SRAM into Lacewing-BIF clock report and fails when a
+lead leaves its window. The report of the layouts of commit 30384f5 gives
+the figures below in ps, as ranges over the eight SRAMs of each level in
+func mode. Room is the least distance from a lead to either bound.
+
+==========  ======  ============  ============  ============  ======
+Level       Corner  Lead          L_min         L_max         Room
+==========  ======  ============  ============  ============  ======
+partition   SS      48.6 to 79.2  -31.4 to      150.2 to      71.9
+                                  -15.7         167.1
+partition   FF      29.8 to 48.0  11.5 to 19.9  164.3 to      13.4
+                                                174.7
+top         SS      54.8 to 96.3  -13.8 to 1.6  142.8 to      64.0
+                                                185.2
+top         FF      31.3 to 50.3  18.3 to 31.4  148.2 to      13.0
+                                                182.9
+==========  ======  ============  ============  ============  ======
+
+Every lead is within its window at both corners, and in shift mode, whose
+leads equal those of func mode. The lower bound comes from hold at the
+SRAM inputs and binds at FF. The upper bound comes from hold at the read
+registers. Setup at the SRAM inputs allows leads of over 600 ps and never
+binds, and read setup never binds either.
+
+The taps of both levels are timed at FF, and the leads there come out at
+30 to 50 ps against the 50 ps aimed at, because a tap hangs on an existing
+net of the tree and its delay steps with the buffer sizes. With the
+partition's taps timed at SS, its FF leads were 10 to 26 ps, and 504 of its
+592 SRAM inputs needed a hold buffer. Now only the 32 inputs of
+``g_delay[3]``, whose lead is the shortest, have one on their worst hold
+path. At the top, 230 of the 1,104 bank inputs have one, 193 of them at
+banks 3 and 5. The leads at SS, 49 to 96 ps, keep at least 76 ps from the
+read bound.
+
+The read bound rests on the typical-only SRAM view. An SRAM at FF would
+give its read data sooner than the derated 196.2 ps, and each picosecond of
+faster access lowers L_max by one.
 
 Threshold voltage
 -----------------
