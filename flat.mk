@@ -1,5 +1,5 @@
 # ============================================================================
-# flat.mk  flat timing across both levels and the IR split
+# flat.mk  flat timing, timing view check and the IR split
 # ============================================================================
 
 FLAT_WORK              ?= build/flat
@@ -7,25 +7,39 @@ FLAT_TOP_NETLIST       ?= build/bif_top/final.v
 FLAT_TOP_SPEF          ?= build/bif_top/final.spef
 FLAT_PARTITION_NETLIST ?= build/beam_group/final.v
 FLAT_PARTITION_SPEF    ?= build/beam_group/final.spef
+FLAT_SUMMARY           ?= runs/flat_timing.rst
 FLAT_THREADS           ?= 4
+FLAT_JOBS              ?= 2
 FLAT_SESSIONS          := func_SS func_FF shift_SS shift_FF
 
 TIMER ?= sta -no_splash -exit -threads $(FLAT_THREADS)
 
-.PHONY: flat-timing ir-split
+FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(filter-out none,$(FLAT_TOP_SPEF)) \
+               $(FLAT_PARTITION_NETLIST) $(filter-out none,$(FLAT_PARTITION_SPEF)) \
+               constraints/bif_top_func.sdc constraints/bif_top_shift.sdc
+
+.PHONY: flat-timing flat-sessions liberty-check liberty-sessions ir-split
 
 # ============================================================================
 # Flat timing
 # ============================================================================
 
-# One session a mode and corner, then the summary, which fails on any
-# negative or missing slack. FLAT_TOP_SPEF=none times an unrouted top.
-flat-timing: $(FLAT_SESSIONS:%=$(FLAT_WORK)/%.tsv)
-	OUT=$(FLAT_WORK) tclsh scripts/flat_timing.tcl
+# Two sessions side by side, then the summary, which fails on any negative
+# or missing slack, on a loaded net without parasitics and on any finding
+# of check_setup. A SPEF of none leaves its level unextracted and fails.
+flat-timing:
+	$(SUBMAKE) -j$(FLAT_JOBS) flat-sessions
+	OUT=$(FLAT_WORK) SUMMARY=$(FLAT_SUMMARY) tclsh scripts/flat_timing.tcl
 
-$(FLAT_WORK)/%.tsv: scripts/flat_timing.tcl $(FLAT_TOP_NETLIST) $(filter-out none,$(FLAT_TOP_SPEF)) \
-        $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF) constraints/bif_top_func.sdc constraints/bif_top_shift.sdc
+flat-sessions: $(FLAT_SESSIONS:%=$(FLAT_WORK)/%.tsv)
+
+$(FLAT_WORK)/inputs.sha256: $(FLAT_INPUTS)
 	@mkdir -p $(@D)
+	sha256sum $^ > $@
+
+$(FLAT_WORK)/%.tsv: scripts/flat_timing.tcl $(FLAT_WORK)/inputs.sha256
+	@mkdir -p $(@D)
+	@rm -f $@
 	@echo "flat timing $*"
 	@start=$$(date +%s); \
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(FLAT_WORK) \
@@ -35,8 +49,46 @@ $(FLAT_WORK)/%.tsv: scripts/flat_timing.tcl $(FLAT_TOP_NETLIST) $(filter-out non
 	status=$$?; \
 	echo "wall $$(( $$(date +%s) - start )) s" >> $(FLAT_WORK)/$*.log; \
 	if [ $$status -ne 0 ] || ! grep -q "^flat timing" $(FLAT_WORK)/$*.log; then \
-	    rm -f $@; tail -20 $(FLAT_WORK)/$*.log; exit 1; \
+	    rm -f $@; grep -v "^Warning 1212" $(FLAT_WORK)/$*.log | tail -20; exit 1; \
 	fi
+
+# ============================================================================
+# Timing view check
+# ============================================================================
+
+# Each level's Liberty views against its extracted netlist, flat at the
+# top. Every session runs on every call, and a missing view fails.
+LIBERTY_WORK     ?= build/liberty_check
+LIBERTY_SESSIONS ?= beam_group_SS beam_group_FF beam_group_TT bif_top_SS bif_top_FF bif_top_TT
+
+VIEWS_beam_group ?= build/beam_group/views
+VIEWS_bif_top    ?= build/bif_top/views
+
+LIBERTY_POINTS   := slew0 slew40
+
+# Session names read level_corner_point
+liberty_words  = $(subst _, ,$(1))
+liberty_point  = $(lastword $(call liberty_words,$(1)))
+liberty_corner = $(word $(words $(call liberty_words,$(1))),x $(call liberty_words,$(1)))
+liberty_level  = $(patsubst %_$(call liberty_corner,$(1))_$(call liberty_point,$(1)),%,$(1))
+
+liberty-check:
+	@$(SUBMAKE) -k -j$(FLAT_JOBS) liberty-sessions; sessions=$$?; \
+	OUT=$(LIBERTY_WORK) SESSIONS="$(LIBERTY_SESSIONS)" tclsh scripts/liberty_check.tcl; summary=$$?; \
+	[ $$sessions -eq 0 ] && [ $$summary -eq 0 ]
+
+liberty-sessions: $(foreach session,$(LIBERTY_SESSIONS),$(LIBERTY_POINTS:%=$(LIBERTY_WORK)/$(session)_%.tsv))
+
+$(LIBERTY_WORK)/%.tsv: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "liberty check $*"
+	@LEVEL=$(call liberty_level,$*) CORNER=$(call liberty_corner,$*) POINT=$(call liberty_point,$*) \
+	OUT=$(LIBERTY_WORK) VIEWS=$(VIEWS_$(call liberty_level,$*)) \
+	TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+	$(TIMER) scripts/liberty_check.tcl > $(LIBERTY_WORK)/$*.log 2>&1 \
+	|| (grep -v "^Warning 1212" $(LIBERTY_WORK)/$*.log | tail -5; exit 1)
 
 # ============================================================================
 # IR split
