@@ -1,28 +1,28 @@
 name,figure,value
 beam_group,bench_codes_per_cycle,32
-beam_group,cell_area_um2,3076
+beam_group,cell_area_um2,3064.41
 beam_group,core_area_um2,10805.6
 beam_group,die_area_um2,10805.6
 beam_group,excepted_endpoints,0
 beam_group,exceptions,2
-beam_group,hold_slack_ns,0.006899
+beam_group,hold_slack_ns,0.004966
 beam_group,period_ns,0.941
-beam_group,power_mw,51.8854
-beam_group,setup_slack_ns,0.058897
-beam_group,synth_cells,15379
+beam_group,power_mw,52.0117
+beam_group,setup_slack_ns,0.054247
+beam_group,synth_cells,15392
 beam_group,timed_endpoints,21144
-beam_group,wire_length_um,117143
+beam_group,wire_length_um,119544
 bif_top,bench_codes_per_cycle,32
-bif_top,cell_area_um2,3167.21
+bif_top,cell_area_um2,2941.21
 bif_top,core_area_um2,77392
 bif_top,die_area_um2,77392
 bif_top,excepted_endpoints,2428
 bif_top,exceptions,14
-bif_top,hold_slack_ns,0.003782
+bif_top,hold_slack_ns,0.00126
 bif_top,max_delays_ns,0.941
 bif_top,period_ns,0.941
-bif_top,power_mw,71.6116
-bif_top,setup_slack_ns,0.035228
-bif_top,synth_cells,13366
-bif_top,timed_endpoints,24770
-bif_top,wire_length_um,381964
+bif_top,power_mw,279.152
+bif_top,setup_slack_ns,0.017599
+bif_top,synth_cells,13275
+bif_top,timed_endpoints,22710
+bif_top,wire_length_um,323422
