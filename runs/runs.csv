@@ -15,3 +15,10 @@ rt-4,bif_top,final,65ea3d4,23f59bc+,64.8,0,2.7,0,0,18920,3185.1,13.9,2.4,007-top
 rt-5,bif_top,final,65ea3d4,1843561,38.3,0,16.7,0,0,18674,,13.8,2.3,008-top-signoff-first
 so-2,bif_top,signoff,65ea3d4,1843561,35.2,0,3.8,0,770,18674,3167.2,13.8,2.3,009-top-signoff-second
 so-3,beam_group,signoff,65ea3d4,1843561,58.9,0,6.9,0,0,18685,3076,59.3,4.6,009-top-signoff-second
+rt-6,bif_top,global route,981c5ac,1e91e14,,,,49,,,,,,010-top-drc-and-congestion
+rt-7,bif_top,global route,981c5ac,3538c8d,,,,15,,,,,,010-top-drc-and-congestion
+rt-8,bif_top,global route,c1ee517,3538c8d,,,,2,,,,,,010-top-drc-and-congestion
+rt-9,beam_group,final,c1ee517,9f98f2f,47.9,0,4.4,0,0,18478,3064.4,59.1,3.2,011-partition-repeatability
+rt-10,bif_top,final,c1ee517,30384f5,29.8,0,5.7,4,759,17620,2941.2,12.8,2.7,012-signoff-both-levels
+so-4,beam_group,signoff,c1ee517,9f98f2f,54.2,0,5.0,0,0,18478,3064.4,59.1,3.2,012-signoff-both-levels
+so-5,bif_top,signoff,c1ee517,30384f5,17.6,0,1.3,4,759,17620,2941.2,12.8,2.7,012-signoff-both-levels
