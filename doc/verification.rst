@@ -14,9 +14,10 @@ reference model come before the RTL. The self-checking testbench is written
 from the documents without the RTL source, so that it does not share the
 RTL's reading of them.
 
-This document is the plan. Results are kept in the run records and are not
-repeated here. A check or script that cannot run, because of a missing file, a
-crash or a time-out, counts as failed.
+This document is the plan. Results of the sign-off runs are kept in the run
+records. The outcomes that a check itself reports, and the mutants that the
+testbench does not catch, are given here. A check or script that cannot run,
+because of a missing file, a crash or a time-out, counts as failed.
 
 Reference model
 ===============
@@ -58,6 +59,7 @@ The testbench checks the following in each run:
   beats of a run
 * that no control output (``rin_ready``, ``mod_strobe``, ``apb_pready``,
   ``apb_pslverr``) is unknown once reset has acted
+* the APB response rule of section 3.1 at every ``pclk`` edge
 
 ``clk`` takes its period from the ``+period_ns`` argument (0.941). ``pclk``
 runs at 10 ns with a phase offset that differs between runs, because the two
@@ -66,8 +68,9 @@ override parameters, reach inside ``dut``, use DPI or write files, and it
 stays clean in Verilator and in the four-state simulator.
 
 Each run is one entry of plusargs, and its last line is ``BENCH PASS`` or
-``BENCH FAIL``. The twelve runs together take under 40 s in Verilator. The
-runs are listed below with the review cases that they cover.
+``BENCH FAIL``. The twelve runs together take 11 to 15 s in Verilator, well
+under the 40 s allowed. The runs are listed below with the review cases that
+they cover.
 
 .. list-table::
    :header-rows: 1
@@ -94,11 +97,16 @@ runs are listed below with the review cases that they cover.
    * - ``+test=seam``
      - Seam lanes and per-group ``SEAM`` bits. A stripe start and a stripe end
        in each direction, with both passes of the seam lines checked. Lane
-       priority, ramp clamps at 0 and 256.
+       priority, ramp clamps at 0 and 256. Lane beams and steps of every
+       lane rewritten while a 2,048-column sweep pauses at column 64, in a
+       sweep where all four groups carry doses, act from the next sweep.
      - DR-10
    * - ``+test=gain``
      - Beam gains, the facet gain table, code saturation at 1,023, and gains
        changed between facets while beats of the old facet are in flight.
+       Beam and facet gains written after a request was accepted, while the
+       rasterizer holds back the sweep's first column, act from the next
+       sweep only.
      - none
    * - ``+test=sweep_control``
      - Underrun pauses. Start requests during a sweep and its tail, ignored
@@ -110,7 +118,9 @@ runs are listed below with the review cases that they cover.
      - Reset values and read and write of every register. Clamping on write
        and in the stream. Staged settings committed by the ``CTRL`` write,
        with a start request between the two setting writes and after the
-       commit. ``PENDING``, and a counter clear against a count.
+       commit. ``PENDING``, and a counter clear against a count. APB
+       transfers back to back and with wait states (section 3.1). Start
+       requests swept across a ``CTRL`` write (section 3.2).
      - DR-7, DR-9
    * - ``+test=prev_len``
      - Sweeps of 2,048, 1,024 and 2,048 columns in one stripe.
@@ -140,6 +150,83 @@ Each run after the first sweep reads words that the SRAM model has
 overwritten and therefore also covers DR-11. The same runs are repeated on the
 synthesized and the final netlists, from three random start states and from
 all ones.
+
+APB transfers
+-------------
+
+The testbench's APB master drives a setup phase of one cycle and then holds
+address, direction and write data until it sees ``apb_pready`` high. Read
+data is taken only in that cycle. A burst keeps ``apb_psel`` high between
+transfers, so each setup phase falls in the cycle after the transfer before
+it completed.
+
+A monitor samples the bus at every rising edge of ``pclk`` in every run, from
+the first register-port reset on. The run fails when ``apb_pready`` or
+``apb_pslverr`` is high outside an access phase (``apb_psel`` and
+``apb_penable`` high), when ``apb_pslverr`` is high without ``apb_pready``,
+or when the master changes address, direction or write data in an access
+phase. The ``registers`` run adds the cases below.
+
+============  ==========================================  ===================================
+Case          Transfers                                   Checked
+============  ==========================================  ===================================
+Back to back  34 writes and reads of facet gains,         each read against the model after
+              partition words, ``SWEEP_LEN`` and an       the write before it, 33 setup
+              unmapped address, with ``apb_psel`` held    phases in the cycle after a
+              high throughout                             completion
+Wait states   13 reads whose neighbours hold other        three wait states or more in each,
+              values                                      other data on ``apb_prdata`` in
+                                                          the first wait state of all 13
+============  ==========================================  ===================================
+
+A master whose access phase starts late is not APB and is not tested. The
+plusarg ``+apb_setup_cycles=N`` makes the master hold its setup phase for N
+cycles, only to show that the monitor fails. It was run with the bridge as
+committed and with a copy, not kept, whose response ignores ``apb_penable``.
+The results are listed below.
+
+================  ============  ==================================================
+Bridge            Setup phase   Result
+================  ============  ==================================================
+as committed      1 cycle       all twelve runs pass
+as committed      10 cycles     no protocol error in any run; ``registers`` and
+                                ``reset_min`` fail only their own checks, which
+                                count on a setup phase of one cycle
+copy              1 cycle       ``apb_reset`` passes, because a response takes
+                                four cycles or more
+copy              10 cycles     ``apb_reset`` and ``registers`` end with ``BENCH
+                                FAIL``, first error ``APB protocol: apb_pready 1
+                                apb_pslverr 0 outside an access phase (apb_psel 1
+                                apb_penable 0)``
+================  ============  ==================================================
+
+Start request against a CTRL write
+----------------------------------
+
+The ports can't align a start request with the core cycle in which a
+``CTRL`` write takes effect. The ``registers`` run therefore places one
+request at each of 31 offsets from the setup edge of a ``CTRL`` write,
+counted in core cycles: every offset from -8 to 16, and 24 to 104 in steps of
+16. The write commits the other of two sets, which differ in every field
+that the sweep takes (12 columns, tail 20, ``FRACTION`` 64, and 20 columns,
+tail 28, ``FRACTION`` 192 with ``DIRECTION``). The rasterizer holds back the
+sweep's first column while ``ACTIVE_LEN`` and ``ACTIVE_MODE`` are read.
+
+Both registers must show the same set, every strobe of the sweep must match
+the scoreboard for that set, and ``STATUS.PENDING`` must read 1 after it for
+the older set and 0 for the new one. A request before the write's setup edge
+must take the older set, and one after the write has completed the new set.
+The outcomes are listed below.
+
+=============  ===========  =============  =======
+Offsets        Set taken    PENDING after  Offsets
+=============  ===========  =============  =======
+-8 to 2        older        1              11
+3 to 104       new          0              20
+=============  ===========  =============  =======
+
+The boundary lay between offsets 2 and 3 in every run made, at several
+``pclk`` phases.
 
 Sign-off checks
 ===============
@@ -191,6 +278,85 @@ grouped below.
 
 The command does not time across the two levels or compare their budgets.
 Those are left to the project's scripts.
+
+Mutant survivors
+----------------
+
+The function group draws 30 mutants over all modules and 20 in control logic
+at each level, and the partition's draw is judged through the top's
+testbench. The runs with the testbench of section 3 gave the figures below.
+
+=========================  =============  ==============
+Figure                     ``bif_top``    ``beam_group``
+=========================  =============  ==============
+bench runs passed          12 of 12       12 of 12
+line coverage              99.4%          100%
+branch coverage            99.1%          100%
+mutants, all               29 of 30       29 of 30
+mutants, control           15 of 20       19 of 20
+=========================  =============  ==============
+
+The mutants that survived the earlier testbench are listed below with their
+outcome now. Numbers are those of each level's draw.
+
+=====  ==========  ===========================================  ===================================
+Level  Mutant      Change                                       Outcome
+=====  ==========  ===========================================  ===================================
+top    92          ``combined_valid`` of ``u_group3`` stuck     caught by ``gain``: beam gains
+                   high, so beam 0's combined gain follows      written while the first column is
+                   ``BEAM_GAIN`` until the first beat           held back
+top    90          gain former of ``u_group0`` never reset      survives, open
+top    93          ``product_valid`` of ``u_group0`` resets     survives, open
+                   to 1
+top    95          line delay of beam 12 reads at every phase   survives, open
+top    101         seam lanes of ``u_group3`` never reset       survives, open
+top    105         ``beat_first`` of ``u_group2`` resets to 1   survives, open, proof undecided
+part.  98          lane 5 takes its settings in every cycle     caught by ``seam``: lane writes
+                                                                during a paused sweep
+part.  25          lane 4 takes its settings half a cycle       survives, open
+                   early (clock of its gate inverted)
+part.  95          seam lanes never reset                       survives, open
+=====  ==========  ===========================================  ===================================
+
+No test was found for the open mutants. After a core reset every partition
+register that they leave unreset is loaded again before a beat can use it,
+because every sweep starts with ``fct_load`` and a first beat. The extra reads
+of mutant 95 fetch the word that the read at phase 4 fetches, and the early
+load of part. 25 matters only for a beat right before a sweep's first beat,
+which the sequencer never issues. This reasoning is not a proof, so the open
+mutants stay listed as misses.
+
+The equivalence proof of top 105, the one that can be decided at the
+partition's own ports, is made by the target ``prove-mutant`` of the
+equivalence make file in the tools folder, with ``MUTANT=top-105``. It
+synthesizes the mutated partition and compares it with the RTL from a reset,
+with the line-delay macro's idle address and data tied low in both designs. The equivalence checker ended
+undecided at its time budget (exit 2) in each of four settings, after 820 to
+1,280 s, having found no relation between the two designs' registers. Top 95
+needs the macro's contents in the proof, and the other open mutants can be
+decided only with the top around the partition. These were not tried.
+
+The top's survivor 10 in the all draw, a product bit of the gain former's
+low sum, was proved equivalent by the command in the draw made before the
+pass buffer's RTL last changed. Its proof did not finish within the
+command's limit in the two runs since, although the gain former did not
+change.
+
+Left unchecked
+--------------
+
+The following are not checked by the testbench:
+
+* a gain write that lands while the partitions form the combined gains, in
+  the first cycles after a request is accepted. The ``gain`` run writes 40
+  cycles after the acceptance, and the interface document does not say which
+  sweep such a write acts for.
+* start requests held high for several cycles across a ``CTRL`` write. The
+  sweep of section 3.2 places a single request for each write.
+* the APB monitor against a bridge that fails with a legal master. The
+  failing bridge of section 3.1 is a copy that is not kept, and it fails only
+  with the setup phase stretched.
+* the open mutants of section 4.1 at the level that decides them.
 
 Project scripts
 ===============

@@ -227,6 +227,9 @@ module bif_tb;
     int       next_pause_col = -1;
     int       next_pause_len = 0;
 
+    // holds back the first column of a sweep until released
+    bit       stream_hold    = 1'b0;
+
     // ========================================================================
     // Scoreboard
     // ========================================================================
@@ -277,11 +280,14 @@ module bif_tb;
     // APB statistics
     // ========================================================================
 
-    int       apb_accesses     = 0;
-    int       apb_min_cycles   = 1000;
-    int       apb_max_cycles   = 0;
+    int       apb_accesses      = 0;
+    int       apb_min_cycles    = 1000;
+    int       apb_max_cycles    = 0;
     real      last_access_start = 0.0;
     real      last_access_end   = 0.0;
+    int       apb_edges_checked = 0;
+    int       apb_completions   = 0;
+    int       apb_chained       = 0;
 
     // ========================================================================
     // Reporting
@@ -297,6 +303,8 @@ module bif_tb;
             $display("INFO latency from an accepted beat to its strobe: %0d cycles", latency);
         if (apb_accesses > 0)
             $display("INFO %0d APB accesses, %0d to %0d pclk cycles each", apb_accesses, apb_min_cycles, apb_max_cycles);
+        $display("INFO APB protocol checked at %0d pclk edges, %0d transfers completed, %0d of them followed at once by the next setup phase",
+                 apb_edges_checked, apb_completions, apb_chained);
         $display("INFO %0d errors", errors);
         if (errors == 0)
             $display("BENCH PASS");
@@ -993,7 +1001,9 @@ module bif_tb;
         id = raster_sweep();
         data = {rand32(), rand32(), rand32(), rand32()};
         if (id >= 0) begin
-            if (pause_left > 0) begin
+            if (stream_hold) begin
+                valid = 1'b0;
+            end else if (pause_left > 0) begin
                 valid = 1'b0;
                 pause_left--;
             end else if (sw_taken[id] == sw_pause_col[id] && !sw_pause_done[id] && sw_pause_len[id] > 0) begin
@@ -1029,10 +1039,95 @@ module bif_tb;
         rin_data  = data;
     endfunction
 
+    // The register port can't align a CTRL write with a start request, so a
+    // request placed near one is taken with the model's committed set of the
+    // moment and the state before it is kept. race_retake() computes the sweep
+    // again with the other set once its registers have been read.
+    bit       race_armed        = 1'b0;
+    int       race_id           = -1;
+    int       race_facet        = 0;
+    bit [7:0] race_buffer       [MAX_COLUMNS][LINES];
+    int       race_prev_cols    = 0;
+    int       race_prev_len     = 0;
+    int       race_count        = 0;
+    int       race_len_active   = 0;
+    int       race_mode_active  = 0;
+    bit       race_active_known = 1'b0;
+    int       race_facet_reg    = 0;
+    bit       race_facet_known  = 1'b0;
+    longint   race_accept_lo    = 0;
+    longint   race_accept_hi    = 0;
+
+    function automatic void race_save();
+        race_buffer       = pass_buffer;
+        race_prev_cols    = m_prev_cols;
+        race_prev_len     = m_prev_len_reg;
+        race_count        = m_count;
+        race_len_active   = m_len_active;
+        race_mode_active  = m_mode_active;
+        race_active_known = m_active_known;
+        race_facet_reg    = m_facet_reg;
+        race_facet_known  = m_facet_known;
+        race_accept_lo    = last_accept_lo;
+        race_accept_hi    = last_accept_hi;
+    endfunction
+
+    function automatic void race_retake(input int len, input int mode);
+        int id;
+        int len_now;
+        int mode_now;
+        id = race_id;
+        if (id != sweeps_started - 1 || sw_taken[id] != 0 || sw_strobes[id] != 0
+                || exp_sweep.size() < sw_total[id]) begin
+            fail("bench: the sweep near the CTRL write moved on before its set was known");
+            return;
+        end
+        for (int n = 0; n < sw_total[id]; n++) begin
+            void'(exp_code.pop_back());
+            void'(exp_sweep.pop_back());
+            void'(exp_beat.pop_back());
+            void'(exp_rin.pop_back());
+        end
+        pass_buffer    = race_buffer;
+        m_prev_cols    = race_prev_cols;
+        m_prev_len_reg = race_prev_len;
+        m_count        = race_count;
+        m_len_active   = race_len_active;
+        m_mode_active  = race_mode_active;
+        m_active_known = race_active_known;
+        m_facet_reg    = race_facet_reg;
+        m_facet_known  = race_facet_known;
+        last_accept_lo = race_accept_lo;
+        last_accept_hi = race_accept_hi;
+        sweeps_started = id;
+
+        next_pix_mode  = sw_pix_mode[id];
+        next_pix_seed  = sw_pix_seed[id];
+        next_gap_pct   = sw_gap_pct[id];
+        next_pause_col = sw_pause_col[id];
+        next_pause_len = sw_pause_len[id];
+        len_now        = m_len_commit;
+        mode_now       = m_mode_commit;
+        m_len_commit   = len;
+        m_mode_commit  = mode;
+        accept_sweep(sw_accept_edge[id], race_facet, 1'b1);
+        m_len_commit   = len_now;
+        m_mode_commit  = mode_now;
+    endfunction
+
     function automatic void take_request(input longint edge_number, input int facet);
         pc_last_result = start_decision(edge_number);
         case (pc_last_result)
-            REQ_ACCEPT:    accept_sweep(edge_number, facet, 1'b1);
+            REQ_ACCEPT: begin
+                if (race_armed)
+                    race_save();
+                accept_sweep(edge_number, facet, 1'b1);
+                if (race_armed) begin
+                    race_armed = 1'b0;
+                    race_id    = sweeps_started - 1;
+                    race_facet = facet;
+                end
+            end
             REQ_IGNORE:    m_ignored = saturate16(m_ignored + 1);
             REQ_AMBIGUOUS: fail($sformatf("bench: start request at edge %0d has no certain outcome", edge_number));
             default: ;
@@ -1148,6 +1243,9 @@ module bif_tb;
     localparam int CMD_CHECK  = 2;
     localparam int CMD_EXPECT = 3;
     localparam int CMD_STATUS = 4;
+    localparam int CMD_BURST  = 5;
+
+    localparam int BURST_MAX  = 64;
 
     bit    apb_request    = 1'b0;
     int    apb_cmd        = CMD_READ;
@@ -1158,113 +1256,165 @@ module bif_tb;
     int    apb_rsp_rdata  = 0;
     bit    apb_rsp_slverr = 1'b0;
     int    apb_rsp_expect = 0;
+    int    apb_rsp_waits  = 0;
+    bit    apb_rsp_early  = 1'b0;
+
+    // transfers of one burst, issued with apb_psel held high between them
+    int    burst_count    = 0;
+    bit    burst_write    [BURST_MAX];
+    int    burst_addr     [BURST_MAX];
+    int    burst_data     [BURST_MAX];
+    int    burst_waits    [BURST_MAX];
+    bit    burst_early    [BURST_MAX];
+
+    // Setup phases longer than one cycle are not APB. Set only by the
+    // +apb_setup_cycles fault plusarg, to show the protocol check failing.
+    int    apb_setup_cycles = 1;
 
     // APB master. The access phase lasts until apb_pready is seen high, and
     // the response is judged against the model unless the request is raw.
     initial begin
-        real   t_setup;
-        real   t_end;
-        int    waited;
-        bit    write;
-        string kind;
-        int    model_value;
-        bit    known;
-        int    busy_before;
-        int    busy_after;
-        int    pending_before;
-        int    sweeps_before;
+        real         t_setup;
+        real         t_end;
+        int          waited;
+        bit          write;
+        string       kind;
+        int          model_value;
+        bit          known;
+        int          busy_before;
+        int          busy_after;
+        int          pending_before;
+        int          sweeps_before;
+        int          transfers;
+        int          command;
+        bit          raw;
+        int          addr;
+        int          wdata;
+        string       name;
+        logic [31:0] first_wait_rdata;
 
         forever begin
             while (!apb_request)
                 @(negedge pclk);
-            write          = (apb_cmd == CMD_WRITE);
-            kind           = write ? "write" : "read";
-            model_value    = model_read(apb_req_addr, known);
-            busy_before    = busy_state();
-            pending_before = m_pending;
-            sweeps_before  = sweeps_started;
+            transfers = (apb_cmd == CMD_BURST) ? burst_count : 1;
 
-            // setup phase
-            apb_psel    = 1'b1;
-            apb_penable = 1'b0;
-            apb_pwrite  = write;
-            apb_paddr   = 12'(apb_req_addr);
-            apb_pwdata  = apb_req_wdata;
-            t_setup     = $realtime + PCLK_HALF;
+            for (int k = 0; k < transfers; k++) begin
+                if (apb_cmd == CMD_BURST) begin
+                    command = burst_write[k] ? CMD_WRITE : CMD_CHECK;
+                    raw     = 1'b0;
+                    addr    = burst_addr[k];
+                    wdata   = burst_write[k] ? burst_data[k] : 0;
+                    name    = $sformatf("burst transfer %0d", k);
+                end else begin
+                    command = apb_cmd;
+                    raw     = apb_req_raw;
+                    addr    = apb_req_addr;
+                    wdata   = apb_req_wdata;
+                    name    = apb_req_name;
+                end
+                write          = (command == CMD_WRITE);
+                kind           = write ? "write" : "read";
+                model_value    = model_read(addr, known);
+                busy_before    = busy_state();
+                pending_before = m_pending;
+                sweeps_before  = sweeps_started;
 
-            // access phase
-            @(negedge pclk);
-            apb_penable = 1'b1;
-            waited = 0;
-            while (apb_pready !== 1'b1 && waited < APB_TIMEOUT) begin
+                // setup phase
+                apb_psel    = 1'b1;
+                apb_penable = 1'b0;
+                apb_pwrite  = write;
+                apb_paddr   = 12'(addr);
+                apb_pwdata  = wdata;
+                t_setup     = $realtime + PCLK_HALF;
+                for (int s = 1; s < apb_setup_cycles; s++)
+                    @(negedge pclk);
+
+                // access phase, with the read data of the first wait state kept
                 @(negedge pclk);
-                waited++;
-            end
-            if (waited >= APB_TIMEOUT)
-                fail($sformatf("APB %s of 0x%03h: no apb_pready after %0d cycles", kind, apb_req_addr, waited));
-            apb_rsp_rdata  = apb_prdata;
-            apb_rsp_slverr = (apb_pslverr === 1'b1);
-            if (!write && $isunknown(apb_prdata))
-                fail($sformatf("APB read of 0x%03h: apb_prdata unknown", apb_req_addr));
-            t_end = $realtime + PCLK_HALF;
+                apb_penable      = 1'b1;
+                waited           = 0;
+                first_wait_rdata = apb_prdata;
+                while (apb_pready !== 1'b1 && waited < APB_TIMEOUT) begin
+                    @(negedge pclk);
+                    waited++;
+                end
+                if (waited >= APB_TIMEOUT)
+                    fail($sformatf("APB %s of 0x%03h: no apb_pready after %0d cycles", kind, addr, waited));
+                apb_rsp_rdata  = apb_prdata;
+                apb_rsp_slverr = (apb_pslverr === 1'b1);
+                apb_rsp_waits  = waited;
+                apb_rsp_early  = waited > 0 && first_wait_rdata !== apb_prdata;
+                if (!write && $isunknown(apb_prdata))
+                    fail($sformatf("APB read of 0x%03h: apb_prdata unknown", addr));
+                t_end = $realtime + PCLK_HALF;
 
-            @(negedge pclk);
-            apb_psel    = 1'b0;
-            apb_penable = 1'b0;
-            apb_pwrite  = 1'b0;
-            apb_paddr   = 12'(rand32());
-            apb_pwdata  = rand32();
+                // The next transfer of a burst starts its setup phase here,
+                // in the cycle right after this one completed.
+                @(negedge pclk);
+                if (k + 1 == transfers) begin
+                    apb_psel    = 1'b0;
+                    apb_penable = 1'b0;
+                    apb_pwrite  = 1'b0;
+                    apb_paddr   = 12'(rand32());
+                    apb_pwdata  = rand32();
+                end
 
-            // an access held through a register-port reset starts after it
-            last_access_start = t_setup;
-            if (port_func_time > t_setup && port_func_time < t_end)
-                last_access_start = port_func_time;
-            last_access_end = t_end;
-            apb_accesses++;
-            if (waited + 2 < apb_min_cycles)
-                apb_min_cycles = waited + 2;
-            if (waited + 2 > apb_max_cycles)
-                apb_max_cycles = waited + 2;
+                // an access held through a register-port reset starts after it
+                last_access_start = t_setup;
+                if (port_func_time > t_setup && port_func_time < t_end)
+                    last_access_start = port_func_time;
+                last_access_end = t_end;
+                apb_accesses++;
+                if (waited + 2 < apb_min_cycles)
+                    apb_min_cycles = waited + 2;
+                if (waited + 2 > apb_max_cycles)
+                    apb_max_cycles = waited + 2;
 
-            // response against the model
-            apb_rsp_expect = pslverr_expected(last_access_start, last_access_end);
-            if (!apb_req_raw) begin
-                if (apb_rsp_expect == ERR_NEVER && apb_rsp_slverr)
-                    fail($sformatf("APB %s of 0x%03h ended with apb_pslverr outside a core reset (access %0.1f to %0.1f ns, last core reset pin low %0.1f to %0.1f ns, reset ended %0.1f ns)",
-                                   kind, apb_req_addr, last_access_start, last_access_end,
-                                   core_fall_time, core_rise_time, core_end_time));
-                if (apb_rsp_expect == ERR_ALWAYS && !apb_rsp_slverr)
-                    fail($sformatf("APB %s of 0x%03h overlapped a core reset but ended without apb_pslverr",
-                                   kind, apb_req_addr));
-                if (apb_rsp_slverr && !write && apb_rsp_rdata != 0)
-                    fail($sformatf("APB read of 0x%03h with apb_pslverr returned 0x%08h, not zero",
-                                   apb_req_addr, apb_rsp_rdata));
-                if (write && !apb_rsp_slverr && (apb_rsp_expect == ERR_NEVER || apb_rsp_expect == ERR_AFTER_RESET))
-                    model_write(apb_req_addr, apb_req_wdata);
-            end
+                // response against the model
+                apb_rsp_expect = pslverr_expected(last_access_start, last_access_end);
+                if (!raw) begin
+                    if (apb_rsp_expect == ERR_NEVER && apb_rsp_slverr)
+                        fail($sformatf("APB %s of 0x%03h ended with apb_pslverr outside a core reset (access %0.1f to %0.1f ns, last core reset pin low %0.1f to %0.1f ns, reset ended %0.1f ns)",
+                                       kind, addr, last_access_start, last_access_end,
+                                       core_fall_time, core_rise_time, core_end_time));
+                    if (apb_rsp_expect == ERR_ALWAYS && !apb_rsp_slverr)
+                        fail($sformatf("APB %s of 0x%03h overlapped a core reset but ended without apb_pslverr",
+                                       kind, addr));
+                    if (apb_rsp_slverr && !write && apb_rsp_rdata != 0)
+                        fail($sformatf("APB read of 0x%03h with apb_pslverr returned 0x%08h, not zero",
+                                       addr, apb_rsp_rdata));
+                    if (write && !apb_rsp_slverr && (apb_rsp_expect == ERR_NEVER || apb_rsp_expect == ERR_AFTER_RESET))
+                        model_write(addr, wdata);
+                end
 
-            // read data
-            if (!apb_rsp_slverr) begin
-                case (apb_cmd)
-                    CMD_CHECK:
-                        if (known && apb_rsp_rdata != model_value)
-                            fail($sformatf("%s (0x%03h) read 0x%08h, expected 0x%08h",
-                                           apb_req_name, apb_req_addr, apb_rsp_rdata, model_value));
-                    CMD_EXPECT:
-                        if (apb_rsp_rdata != apb_req_wdata)
-                            fail($sformatf("%s (0x%03h) read 0x%08h, expected 0x%08h",
-                                           apb_req_name, apb_req_addr, apb_rsp_rdata, apb_req_wdata));
-                    CMD_STATUS: begin
-                        // judged only where BUSY can't change during the access
-                        busy_after = busy_state();
-                        if (busy_before < 0 || busy_before != busy_after || sweeps_before != sweeps_started)
-                            fail($sformatf("bench: STATUS read %s at an uncertain time", apb_req_name));
-                        else if (apb_rsp_rdata != (pending_before << 1 | busy_before))
-                            fail($sformatf("STATUS %s read 0x%08h, expected BUSY %0d PENDING %0d",
-                                           apb_req_name, apb_rsp_rdata, busy_before, pending_before));
-                    end
-                    default: ;
-                endcase
+                // read data
+                if (!apb_rsp_slverr) begin
+                    case (command)
+                        CMD_CHECK:
+                            if (known && apb_rsp_rdata != model_value)
+                                fail($sformatf("%s (0x%03h) read 0x%08h, expected 0x%08h",
+                                               name, addr, apb_rsp_rdata, model_value));
+                        CMD_EXPECT:
+                            if (apb_rsp_rdata != wdata)
+                                fail($sformatf("%s (0x%03h) read 0x%08h, expected 0x%08h",
+                                               name, addr, apb_rsp_rdata, wdata));
+                        CMD_STATUS: begin
+                            // judged only where BUSY can't change during the access
+                            busy_after = busy_state();
+                            if (busy_before < 0 || busy_before != busy_after || sweeps_before != sweeps_started)
+                                fail($sformatf("bench: STATUS read %s at an uncertain time", name));
+                            else if (apb_rsp_rdata != (pending_before << 1 | busy_before))
+                                fail($sformatf("STATUS %s read 0x%08h, expected BUSY %0d PENDING %0d",
+                                               name, apb_rsp_rdata, busy_before, pending_before));
+                        end
+                        default: ;
+                    endcase
+                end
+
+                if (apb_cmd == CMD_BURST) begin
+                    burst_waits[k] = apb_rsp_waits;
+                    burst_early[k] = apb_rsp_early;
+                end
             end
             apb_request = 1'b0;
         end
@@ -1315,6 +1465,68 @@ module bif_tb;
         reg_check(A_UNDERRUN, "UNDERRUN");
         reg_check(A_SWEEP_COUNT, "SWEEP_COUNT");
     endtask
+
+    function automatic void burst_clear();
+        burst_count = 0;
+    endfunction
+
+    function automatic void burst_add(input bit write, input int addr, input int data);
+        if (burst_count >= BURST_MAX) begin
+            fail("bench: burst table full");
+            return;
+        end
+        burst_write[burst_count] = write;
+        burst_addr[burst_count]  = addr;
+        burst_data[burst_count]  = data;
+        burst_count++;
+    endfunction
+
+    // Every read of a burst is checked against the model as it stands after
+    // the transfers before it.
+    task automatic burst_run();
+        apb_command(CMD_BURST, 1'b0, 0, 0, "");
+    endtask
+
+    // ========================================================================
+    // APB protocol
+    // ========================================================================
+
+    bit          apb_was_done      = 1'b0;
+    logic [11:0] apb_setup_addr;
+    logic        apb_setup_write;
+    logic [31:0] apb_setup_wdata;
+
+    // Sampled at the rising edge of pclk, before the edge changes anything,
+    // from the first register-port reset on. The response rule holds in every
+    // run, whatever the master does.
+    always @(posedge pclk) begin
+        if (!finished && port_acted) begin
+            apb_edges_checked++;
+            if ((apb_pready === 1'b1 || apb_pslverr === 1'b1) && !(apb_psel === 1'b1 && apb_penable === 1'b1))
+                fail($sformatf("APB protocol: apb_pready %b apb_pslverr %b outside an access phase (apb_psel %b apb_penable %b)",
+                               apb_pready, apb_pslverr, apb_psel, apb_penable));
+            if (apb_pslverr === 1'b1 && apb_pready !== 1'b1)
+                fail("APB protocol: apb_pslverr high without apb_pready");
+
+            // the master's own side: address, direction and data held
+            if (apb_psel === 1'b1 && apb_penable !== 1'b1) begin
+                if (apb_was_done)
+                    apb_chained++;
+                apb_setup_addr  = apb_paddr;
+                apb_setup_write = apb_pwrite;
+                apb_setup_wdata = apb_pwdata;
+            end else if (apb_psel === 1'b1 && apb_penable === 1'b1) begin
+                if (apb_paddr !== apb_setup_addr || apb_pwrite !== apb_setup_write
+                        || (apb_pwrite === 1'b1 && apb_pwdata !== apb_setup_wdata))
+                    fail("bench: APB master changed address, direction or write data in an access phase");
+            end else if (apb_penable === 1'b1) begin
+                fail("bench: APB master raised apb_penable without apb_psel");
+            end
+            apb_was_done = apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1;
+            if (apb_was_done)
+                apb_completions++;
+        end
+    end
 
     // ========================================================================
     // Resets
@@ -1907,9 +2119,30 @@ module bif_tb;
         info($sformatf("%0d lane steps written while the long sweep streamed", landed));
         if (landed < nlanes)
             fail("bench: too few lane steps written while the long sweep streamed");
-        set_sweep(96, 40, 128, seam_flags(15) | MODE_DIRECTION);
-        plan_random_stream();
+
+        // Lane beams and steps written while a sweep pauses in its active
+        // phase. Every group carries doses here, the buffered groups from
+        // the long sweep before, so a lane that takes a write early shows.
+        set_sweep(2048, 40, 128, seam_flags(15) | MODE_DIRECTION);
+        plan_stream(PIX_RANDOM, int'(rand32()), 0, 64, 7000);
         start_window(18, id);
+        while (!sw_abandoned[id] && !sw_pause_done[id])
+            @(posedge clk);
+        landed = 0;
+        for (int g = 0; g < GROUPS; g++) begin
+            for (int l = 0; l < nlanes; l++) begin
+                reg_write(part_addr(g, 16 + 4 * l), 'h100 | ((l + 3 + g) % 8));
+                reg_write(part_addr(g, 18 + 4 * l), -m_lane_step[g][l] & 'hFFFF);
+                if (pause_left > 0 && sw_taken[id] == 64)
+                    landed++;
+            end
+        end
+        info($sformatf("%0d lanes rewritten while a sweep paused at column 64", landed));
+        if (landed != GROUPS * nlanes)
+            fail("bench: lane writes did not all land in the pause");
+        set_sweep(96, 40, 128, seam_flags(15));
+        plan_random_stream();
+        start_window(19, id);
         finish_sweeps();
         counters_check();
         info("stripe start and end in both directions, both passes of the seam lines, lane priority and ramp clamps, every lane in use");
@@ -1989,9 +2222,29 @@ module bif_tb;
             start_sweep(20 + k, id);
             wait_done(id);
         end
+
+        // Gains written after the request was accepted, while the rasterizer
+        // holds back the first column, act from the next sweep only
+        set_sweep(64, 24, 150, 0);
+        plan_random_stream();
+        stream_hold = 1'b1;
+        start_sweep(24, id);
+        wait_cycles(40);
+        for (int g = 0; g < GROUPS; g++) begin
+            set_beam_gain(8 * g, 700 + 900 * g);
+            set_beam_gain(8 * g + 5, 3900 - 800 * g);
+        end
+        set_facet_gain(24, 1500);
+        if (sw_taken[id] != 0)
+            fail("bench: a column was taken before the gain writes ended");
+        stream_hold = 1'b0;
+        wait_settled(id);
+        set_mode(110, MODE_DIRECTION);
+        plan_random_stream();
+        start_window(24, id);
         finish_sweeps();
         counters_check();
-        info("beam and facet gains, saturation at 1023, gains changed with beats of the old facet in flight, gains on rounding steps");
+        info("beam and facet gains, saturation at 1023, gains changed with beats of the old facet in flight, gains on rounding steps, gains written before the first column");
     endtask
 
     // ========================================================================
@@ -2076,6 +2329,199 @@ module bif_tb;
             for (int w = 0; w < 64; w++)
                 if (w < 48 || w == 48 || w == 63)
                     reg_check(part_addr(g, w), $sformatf("partition %0d word %0d %s", g, w, when));
+    endtask
+
+    // ========================================================================
+    // APB transfers back to back and with wait states
+    // ========================================================================
+
+    task automatic apb_transfers();
+        int chained_before;
+        int completed_before;
+        int stretched;
+        int early;
+
+        // writes and reads mixed, apb_psel held high between transfers
+        chained_before   = apb_chained;
+        completed_before = apb_completions;
+        burst_clear();
+        for (int f = 0; f < 8; f++) begin
+            burst_add(1'b1, A_FACET_GAIN + 4 * f, 'h5A0 + 37 * f);
+            burst_add(1'b0, A_FACET_GAIN + 4 * f, 0);
+            burst_add(1'b0, A_FACET_GAIN + 4 * ((f + 5) % 8), 0);
+        end
+        burst_add(1'b1, part_addr(1, 3), 1234);
+        burst_add(1'b0, part_addr(1, 3), 0);
+        burst_add(1'b1, A_SWEEP_LEN, 'h0012_0034);
+        burst_add(1'b0, A_SWEEP_LEN, 0);
+        burst_add(1'b0, part_addr(2, 17), 0);
+        burst_add(1'b1, part_addr(2, 17), 300);
+        burst_add(1'b0, part_addr(2, 17), 0);
+        burst_add(1'b0, 'h800, 0);
+        burst_add(1'b1, part_addr(3, 9), 2001);
+        burst_add(1'b0, part_addr(3, 9), 0);
+        burst_run();
+        if (apb_completions - completed_before != burst_count || apb_chained - chained_before != burst_count - 1)
+            fail($sformatf("APB burst of %0d transfers: %0d completed, %0d setup phases right after a completion",
+                           burst_count, apb_completions - completed_before, apb_chained - chained_before));
+        info($sformatf("%0d writes and reads back to back with apb_psel held high", burst_count));
+
+        // Wait states. Neighbouring reads return different values, so the
+        // first wait state still shows the word of the read before.
+        burst_clear();
+        for (int g = 0; g < GROUPS; g++) begin
+            burst_add(1'b0, part_addr(g, 0), 0);
+            burst_add(1'b0, part_addr(g, 9), 0);
+            burst_add(1'b0, A_FACET_GAIN + 4 * g, 0);
+        end
+        burst_run();
+        stretched = 0;
+        early     = 0;
+        for (int k = 0; k < burst_count; k++) begin
+            if (burst_waits[k] >= 3)
+                stretched++;
+            if (burst_early[k])
+                early++;
+        end
+        reg_check(part_addr(0, 10), "STAGGER[2] read alone");
+        if (apb_rsp_waits >= 3)
+            stretched++;
+        if (apb_rsp_early)
+            early++;
+        if (stretched != burst_count + 1)
+            fail($sformatf("only %0d of %0d reads had three wait states or more", stretched, burst_count + 1));
+        if (early < burst_count)
+            fail($sformatf("bench: only %0d of %0d reads showed other data in their first wait state", early, burst_count + 1));
+        info($sformatf("%0d reads with wait states, %0d of them with other data on apb_prdata before apb_pready",
+                       stretched, early));
+    endtask
+
+    // ========================================================================
+    // Start request near a CTRL write
+    // ========================================================================
+
+    int race_len  [2] = '{(20 << 16) | 12, (28 << 16) | 20};
+    int race_mode [2] = '{64, MODE_DIRECTION | 192};
+
+    // One request placed offset core cycles after the setup edge of a CTRL
+    // write, which commits the other of the two sets. Returns the set taken.
+    task automatic race_trial(input int offset, input int old_set, output bit took_new);
+        int  new_set;
+        real t_setup;
+        real t_request;
+        real t_end;
+        int  len;
+        int  mode;
+        bit  old_match;
+        bit  new_match;
+        bit  model_new;
+        int  id;
+
+        new_set = 1 - old_set;
+        reg_write(A_SWEEP_LEN, race_len[new_set]);
+        reg_write(A_SWEEP_MODE, race_mode[new_set]);
+        while (!(core_settled() && certainly_idle() && cycle + 1 - last_accept_hi >= START_GAP + 4
+                 && !pc_window_open && !pc_window_request))
+            @(posedge clk);
+
+        @(posedge pclk);
+        t_setup   = $realtime + 2.0 * PCLK_PERIOD;
+        t_request = next_clk_rise(t_setup + real'(offset) * clk_period - 0.01);
+        plan_random_stream();
+        stream_hold = 1'b1;
+        race_armed  = 1'b1;
+        race_id     = -1;
+        fork
+            begin
+                #(t_setup - PCLK_PERIOD + 0.5 - $realtime);
+                reg_write(A_CTRL, 1);
+                t_end = last_access_end;
+            end
+            begin
+                #(t_request - clk_period + 0.05 - $realtime);
+                pc_pulse_facet   = (offset + 64) % 32;
+                pc_pulse_pending = 1'b1;
+                while (pc_pulse_pending)
+                    @(posedge clk);
+            end
+        join
+        if (pc_last_result != REQ_ACCEPT || race_id < 0) begin
+            fail($sformatf("bench: request at offset %0d was not accepted", offset));
+            race_armed  = 1'b0;
+            stream_hold = 1'b0;
+            took_new    = 1'b0;
+            return;
+        end
+        if (last_access_start < t_setup - 0.01 || last_access_start > t_setup + 0.01)
+            fail($sformatf("bench: CTRL write started at %0.2f ns, planned %0.2f ns", last_access_start, t_setup));
+        id = race_id;
+
+        // the sweep's set, read while its first column is held back
+        reg_read(A_ACTIVE_LEN, len);
+        reg_read(A_ACTIVE_MODE, mode);
+        old_match = len == race_len[old_set] && mode == race_mode[old_set];
+        new_match = len == race_len[new_set] && mode == race_mode[new_set];
+        model_new = m_len_active == race_len[new_set] && m_mode_active == race_mode[new_set];
+        took_new  = new_match;
+        if (!old_match && !new_match)
+            fail($sformatf("request at offset %0d: ACTIVE_LEN 0x%08h and ACTIVE_MODE 0x%08h mix the two sets",
+                           offset, len, mode));
+        else if (t_request <= t_setup && took_new)
+            fail($sformatf("request at offset %0d, before the CTRL write began, took the new set", offset));
+        else if (model_new && !took_new)
+            fail($sformatf("request at offset %0d, after the CTRL write ended at %0.1f ns, took the older set",
+                           offset, t_end));
+        else if (took_new != model_new)
+            race_retake(race_len[took_new ? new_set : old_set], race_mode[took_new ? new_set : old_set]);
+        m_pending   = took_new ? 0 : 1;
+        stream_hold = 1'b0;
+
+        // codes, then PENDING, against the set that the registers show
+        wait_done(id);
+        wait_cycles(8);
+        status_check($sformatf("after a request at offset %0d from a CTRL write", offset));
+    endtask
+
+    task automatic commit_race();
+        int offsets [31];
+        int took_old;
+        int took_new_count;
+        int last_old;
+        int first_new;
+        bit took_new;
+
+        for (int k = 0; k < 25; k++)
+            offsets[k] = k - 8;
+        for (int k = 25; k < 31; k++)
+            offsets[k] = 24 + 16 * (k - 25);
+
+        // small staggers, so that every group shows its codes
+        burst_clear();
+        for (int b = 0; b < BEAMS; b++)
+            burst_add(1'b1, part_addr(b / 8, 8 + b % 8), rand_range(0, 7));
+        burst_run();
+
+        set_sweep(race_len[0] & 'hFFF, race_len[0] >> 16, race_mode[0] & 'h1FF, race_mode[0] & ~'h1FF);
+        took_old       = 0;
+        took_new_count = 0;
+        last_old       = -1000;
+        first_new      = 1000;
+        for (int k = 0; k < 31; k++) begin
+            race_trial(offsets[k], k % 2, took_new);
+            if (took_new) begin
+                took_new_count++;
+                if (offsets[k] < first_new)
+                    first_new = offsets[k];
+            end else begin
+                took_old++;
+                if (offsets[k] > last_old)
+                    last_old = offsets[k];
+            end
+        end
+        info($sformatf("request against a CTRL write at %0d offsets from %0d to %0d core cycles: %0d took the older set with PENDING 1, %0d the new set with PENDING 0; last older at %0d, first new at %0d",
+                       31, offsets[0], offsets[30], took_old, took_new_count, last_old, first_new));
+        if (took_old == 0 || took_new_count == 0)
+            fail("bench: the offsets did not reach both outcomes");
     endtask
 
     task automatic test_registers();
@@ -2171,6 +2617,7 @@ module bif_tb;
             reg_write(part_addr(g, 63), 'hFFFF);
         end
         check_partition_words("after writes");
+        apb_transfers();
 
         // clamped FRACTION and STAGGER in the stream
         set_stagger(5, 2047);
@@ -2210,6 +2657,9 @@ module bif_tb;
         wait_done(id);
         wait_cycles(8);
         status_check("after the last sweep");
+        counters_check();
+
+        commit_race();
         counters_check();
 
         // a counter cleared while it counts
@@ -2693,6 +3143,10 @@ module bif_tb;
             test_name = "";
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
+        if (!$value$plusargs("apb_setup_cycles=%d", apb_setup_cycles))
+            apb_setup_cycles = 1;
+        if (apb_setup_cycles != 1)
+            info($sformatf("fault injection: APB setup phases of %0d cycles", apb_setup_cycles));
         rng_state = text_hash(test_name) ^ (seed * 32'h9e3779b9);
         if (rng_state == 0)
             rng_state = 1;
