@@ -310,7 +310,9 @@ when a sweep's first beat reaches it, so a write completed before the start
 request is accepted acts for that sweep, a write during a sweep acts from the
 next one, and a write in between may act for either. Beam gains and the
 facet gain table may be written at any time. The combined gains are formed
-from them when a start request is accepted, under the same rule.
+from them when a start request is accepted, under the same rule, so a gain
+write that completes while they are formed, in the 16 cycles after the
+request is accepted, may act for that sweep or the next.
 
 Where requests meet
 ===================
@@ -370,6 +372,8 @@ Port               Dir   Width  Function
 =================  ====  =====  ===========================================
 
 ``fct_load`` comes at least eight cycles before the ``grp_first`` beat of the
-same sweep, and at least 32 cycles after the previous ``fct_load``.
+same sweep, and at least 32 cycles after the previous ``fct_load``. After a
+core reset the first beat that a partition receives carries ``grp_first``,
+and its sweep's ``fct_load`` comes before it.
 ``code_strobe`` follows ``grp_valid`` by a fixed number of cycles, once for
 every beat.
