@@ -4,6 +4,7 @@
 
 source flow/common/libraries.tcl
 source flow/beam_group/config.tcl
+source flow/common/clocks.tcl
 
 set_thread_count 4
 set results build/$level
@@ -34,3 +35,21 @@ set ::clock_tree_built 1
 read_sdc $results/views/${level}_model.sdc
 
 write_timing_model -cell_name $level -library_name ${level}_$corner $results/views/${level}_$corner.lib
+
+# ============================================================================
+# Register latency
+# ============================================================================
+
+# The view gives only the earliest and latest clock path, and the early
+# SRAM taps pull the first down, so their middle lay 40 ps under the mean
+# register latency. The top balances its registers to this mean instead.
+set latencies {}
+foreach pin [all_registers -clock_pins] {
+    if {![string match fakeram* [get_property [get_property $pin instance] ref_name]]} {
+        lappend latencies [clock_arrival $pin]
+    }
+}
+set file [open $results/views/${level}_latency_$corner.txt w]
+puts $file [format "clk_mean_ps %.1f\nregisters %d" [mean_of $latencies] [llength $latencies]]
+close $file
+puts [format "mean register latency at %s: %.1f ps over %d registers" $corner [mean_of $latencies] [llength $latencies]]

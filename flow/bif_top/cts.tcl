@@ -52,12 +52,18 @@ estimate_parasitics -placement
 # Partition and bank taps
 # ============================================================================
 
-# A partition leads its port registers by its own insertion delay, read
-# from the view at a tap's typical slew, and is timed at the slow corner
+# A partition leads its port registers by the mean latency of its own
+# registers, which its view stage measures, and is timed at the slow
+# corner. The view's earliest and latest clock path are printed beside it.
 set arrival_scene $partition_corner
-lassign [view_clock_latency $partition_lib $partition_pin 20.0] view_early view_late partition_lead
-puts [format "partition insertion delay from the view: %.1f to %.1f ps, middle %.1f ps" \
-    $view_early $view_late $partition_lead]
+lassign [view_clock_latency $partition_lib $partition_pin 20.0] view_early view_late view_middle
+set file [open [string map {_SS.lib _latency_SS.txt} $partition_lib]]
+if {![regexp {clk_mean_ps\s+([-0-9.]+)} [read $file] -> partition_lead]} {
+    error "no mean register latency of the partition"
+}
+close $file
+puts [format "partition insertion delay: view %.1f to %.1f ps, middle %.1f ps; register mean %.1f ps" \
+    $view_early $view_late $view_middle $partition_lead]
 
 set partition_taps [add_macro_taps $partitions $partition_pin clk $tap_buffer $partition_reach $partition_lead $tap_delay]
 
