@@ -55,13 +55,40 @@ In the func mode ``scan_en`` must be low. In the shift mode ``scan_en`` is
 high and both clocks run at 10 ns. The block contains its clock tree, and the
 arcs of its Liberty views include the clock insertion delay.
 
+The insertion delay and skew of each clock at the registers of the final
+layouts are listed below in ps (Lacewing-BIF clock report, from the layouts
+of commit 30384f5). Latency is the middle of the early and late arrival at a
+register's clock pin. The shift mode gives the same figures.
+
+==========  =====  ======  =========  ============  ========  ====
+Level       Clock  Corner  Registers  Min           Mean      Skew
+==========  =====  ======  =========  ============  ========  ====
+bif_top     clk    SS      4,615      344.0         377.6     67.5
+bif_top     clk    FF      4,615      197.3         220.0     51.8
+bif_top     pclk   SS      79         131.3         139.5     17.4
+bif_top     pclk   FF      79         72.1          81.2      18.1
+beam_group  clk    SS      4,845      212.3         224.9     24.1
+beam_group  clk    FF      4,845      120.6         132.2     21.0
+==========  =====  ======  =========  ============  ========  ====
+
+Each partition copy hangs on a tap of the top's tree, which lands the mean
+latency of its registers within 26 ps of the top's own. Each SRAM at both
+levels is clocked ahead of its port registers from an earlier net of the
+tree. The leads are 30 to 50 ps at FF and 49 to 96 ps at SS, each within the
+window between hold at the SRAM inputs and hold at the read registers that
+Lacewing-BIF design specification, SRAM clock lead derives. The SRAM figures
+are estimates.
+
 Port budgets
 ============
 
-The port budgets are listed below. They count from the mean clock arrival at
-the block's port registers, with a minimum delay of 0 ps. Each port is timed
-with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load, and the chip must keep
-its paths to and from the block within these figures.
+Top
+---
+
+The top's port budgets are listed below. They count from the mean clock
+arrival at the block's port registers, with a minimum delay of 0 ps. Each
+port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load, and the
+chip must keep its paths to and from the block within these figures.
 
 ==================================  =====  ======  ============  ============
 Ports                               Edge   Clock   Input delay   Output delay
@@ -75,9 +102,60 @@ Ports                               Edge   Clock   Input delay   Output delay
 ``scan_*``, shift mode only         south  both    4 ns          4 ns
 ==================================  =====  ======  ============  ============
 
+The figures are the specification's. Inside the block each leaves one core
+cycle (941 ps) less the budget and the 30 ps setup uncertainty, which the
+floorplan spends as follows.
+
+==============  ===========  ===========================================================
+Ports           Inside       Spent on
+==============  ===========  ===========================================================
+``rin_*`` in    299 ps       pin to the landing register in the west band, within 30 um
+``rin_ready``   299 ps       register in the west band to the pin
+``mod_*``       486 ps       egress register in the east band to the pin, within 60 um
+``pc_*``        441 ps       pin at the north end of the center column to its register
+==============  ===========  ===========================================================
+
 ``rst_n`` and ``presetn`` are asynchronous and are bounded inside the block to
 one core cycle. ``rin_ready`` and the other outputs leave from registers, and
 ``rin_ready`` does not depend on ``rin_valid``.
+
+Partition
+---------
+
+One set of budgets serves all four placements of ``beam_group``. They are
+listed below by port group and mode, from the mean clock arrival at the
+partition's registers, with a minimum delay of 0 ps for hold.
+
+======================================================  =========  ======  =========  ==========
+Port group                                              Direction  Mode    Max delay  Load
+======================================================  =========  ======  =========  ==========
+``grp_data``, ``grp_valid``, ``grp_first``,             in         func    450 ps
+``grp_seam``, ``fct_gain``, ``fct_load``,
+``cfg_addr``, ``cfg_wdata``, ``cfg_write``,
+``cfg_read``, ``rst_n``
+``code_data``, ``code_strobe``                          out        func    600 ps     40 fF
+``cfg_rdata``                                           out        func    600 ps     10 fF
+every input and output, ``scan_*`` included             both       shift   4 ns       as func
+======================================================  =========  ======  =========  ==========
+
+The budgets follow from the period, the crossing wire and the registers at
+both ends. Every partition input comes from a launch register that the top
+places beside the partition's input edge (E6 of the pipeline), so the
+crossing wire is short. The 450 ps input delay leaves the partition
+941 - 450 - 30 = 461 ps from the pin to its input register, and gives the
+top 450 ps for the launch register's clock-to-output and the few micrometres
+to the pin. The outputs leave from the partition's code and read-data
+registers, whose clock-to-output and output driver take well under the
+311 ps (941 - 600 - 30) left inside. The 600 ps outside cover the longest
+wire that the top must drive, from a west copy's code pins through the
+middle band and the east channel to the east band, some 230 um with the
+top's buffers. The code outputs carry 40 fF in the partition's constraints,
+the channel wire of about 120 um from an east copy to the east band, so
+that the partition sizes its output drivers to reach the east band without
+a buffer. In shift mode every port has 4 ns, since scan shifts at 10 ns.
+
+The worst slack of each group in each placement, from the flat timing of
+both levels, is given in section Flat timing below.
 
 Resets
 ======
@@ -116,33 +194,52 @@ cycles later, and ``mod_code`` holds its value between strobes.
 Scan
 ====
 
-The block has nine scan chains, which are listed below. They are stitched
-after placement, and their lengths are given in the run records.
+The block has nine scan chains, which are listed below. The top's chains
+are stitched once its clock tree is built, keeping the flops of each clock
+leaf together, and each partition's two chains after its placement.
 
-=====  ===============================  ========  ==============================================
-Chain  Ports                            Clock     Contents
-=====  ===============================  ========  ==============================================
-0..7   ``scan_in[k]``, ``scan_out[k]``  ``clk``   for chain k = 2g + j, chain j of partition g
-                                                  and a balanced share of the top's ``clk``
-                                                  flops
-8      ``scan_in[8]``, ``scan_out[8]``  ``pclk``  the top's ``pclk`` flops
-=====  ===============================  ========  ==============================================
+=====  ===============================  ========  ===============================================  ======
+Chain  Ports                            Clock     Contents                                         Flops
+=====  ===============================  ========  ===============================================  ======
+0..7   ``scan_in[k]``, ``scan_out[k]``  ``clk``   for chain k = 2g + j, chain j of partition g     2,999
+                                                  (2,422 or 2,423 flops), then a share of the      to
+                                                  top's ``clk`` flops (576 or 577)                  3,000
+8      ``scan_in[8]``, ``scan_out[8]``  ``pclk``  the top's ``pclk`` flops                         79
+=====  ===============================  ========  ===============================================  ======
 
-All flops are scan flops, and each clock gate takes ``scan_en`` as its test
-enable. Shift runs at 100 MHz.
+All flops are scan flops (ASAP7's SDFH, whose only output is inverted, so
+each chain inverts at every flop), and each clock gate takes ``scan_en`` as
+its test enable. Shift runs at 100 MHz with both clocks at 10 ns. make
+checks shifts a pattern through every chain of the final netlists.
 
 Power
 =====
 
 The block has one supply pair, ``VDD`` and ``VSS``, at the ASAP7 nominal
-0.7 V. The top's grid runs on M7 to M9, with M8 and M9 carrying the power, and
-each partition brings its supplies out as M6 straps. The chip's bumps stand
-on a 50 um pitch, and each bump over the block feeds the M9 straps through its
-full 16 um pad.
+0.7 V. Its grid is listed below. Each partition brings its supplies out as
+the M6 straps of its own grid, which the top's M7 straps cross.
+
+=====  ==========  ==================================  ==========================================
+Layer  Width       Pitch                               Use
+=====  ==========  ==================================  ==========================================
+M1     0.018 um    one row                             rails under the cells
+M2     0.018 um    one row                             rails, joined to M7 by stacks of two cuts
+M7     0.544 um    5.4 um a net, VDD and VSS 2.7 um    straps over the whole die, meeting the
+                   apart                               partitions' M6 and the banks' M4 bars
+M8     1.6 um      12.5 um a net                       straps
+M9     1.6 um      25 um a net                         straps and the block's supply pins
+=====  ==========  ==================================  ==========================================
+
+The chip's bumps stand on a 50 um pitch, and each bump over the block
+feeds the M9 straps through its full 16 um pad. The sign-off configuration
+lists these pads as the supply sources (signoff/bif_top.feeds.toml, written
+from the floorplan by scripts/supply_feeds.tcl).
 
 The static IR drop inside the block is held to 3% per rail with all macros
-active, split as 2.5% for the top and 0.5% for the partition. The drop of the
-chip's grid and package comes on top of it.
+active, split as 2.5% for the top and 0.5% for the partition, because the
+drops of the two levels add. The drop of the chip's grid and package comes
+on top of it. The measured figures are given in the README with the run
+that made them, and make ir-split sums the two levels per rail.
 
 The macro power is estimated in the following table. The logic power comes
 from the sign-off power analysis of the workload run and is kept in the run
@@ -161,27 +258,42 @@ The 136 mW gives 1.76 W/mm2 over the die (estimate).
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views from a clean checkout. They are listed
-below.
+make views builds every view of both levels from a clean checkout into
+``build/beam_group`` and ``build/bif_top``. None of them is committed. They
+are listed below with the make target and the check that each was held to.
 
-==============  ============================================================  ====================
-View            Content                                                       Variants
-==============  ============================================================  ====================
-GDS             layout of ``bif_top`` with its partitions, and of             one
-                ``beam_group``
-LEF             abstracts of ``bif_top`` and ``beam_group``                   one
-Liberty         timing models of ``bif_top`` and ``beam_group``               SS and FF
-Netlist         final Verilog netlists with scan, both levels                 one
-SPEF            extracted parasitics, both levels                             slow and fast RC
-SDC             constraints of both levels                                    func and shift
-Reports         flat timing across both levels in all four placements, and    one
-                the measured pass-buffer latency per bank and partition
-==============  ============================================================  ====================
+==================  ==========================================  ====================================================
+View                Files and target                            Checked against
+==================  ==========================================  ====================================================
+GDS                 ``final.gds`` (final-LEVEL)                 sign-off drc and lvs of its level, which first hold
+                                                                it to the routed database
+LEF abstract        ``views/LEVEL.lef`` (views-LEVEL)           scripts/lef_check.py against the final DEF: outline,
+                                                                every signal pin and its layer, supply pins on M6
+                                                                (partition) or M9 (top) alone, obstructions from M1
+                                                                to M6 (partition) or M7 (top); the partition's also
+                                                                by the top's sign-off macros check
+Liberty SS, FF, TT  ``views/LEVEL_SS.lib`` and so on            make liberty-check, each arc against the flat
+                    (views-LEVEL)                               timing of its level at SS and FF
+Netlist             ``final.v`` (final-LEVEL)                   sign-off equivalence, gate-level benches, scan shift,
+                                                                four-state reset and latency simulations
+SPEF                ``final.spef`` (final-LEVEL)                sign-off parasitics check; ASAP7 has one set of
+                                                                extraction rules, so one file serves every corner
+SDC func, shift     ``views/LEVEL_func.sdc``,                   written back by the timer from the project's
+                    ``views/LEVEL_shift.sdc`` (views-LEVEL)     constraints after the tree, with every budget as a
+                                                                number; the script fails if a helper or a variable
+                                                                remains
+==================  ==========================================  ====================================================
 
 Each Liberty view is written in a session with its corner alone, from
 constraints without a driving cell on the clock port, so that no arc carries
 the driver's delay or another corner's figures. The timing corners are SS
-(0.63 V, 100 C) for setup and hold and FF (0.77 V) for hold, both with 5% OCV.
+(0.63 V, 100 C) for setup and hold and FF (0.77 V) for hold, both with 5% OCV,
+and TT for power. The top's view leaves out the path exceptions that name
+internal pins, which the timer warns of, so it is tighter than the layout.
+
+The top's abstract closes M1 to M9 over the die, so the chip reaches the
+block only through its signal pins and the M9 supply straps. Its signal pins
+lie on the edges listed in section Pins.
 
 SRAM models
 ===========
@@ -201,3 +313,56 @@ an idle cycle. The design takes read data only in the cycle after a read.
 Chip-level simulation must use the same model or one with the same behaviour.
 When real memories replace the macros, their timing, power and models must be
 checked again against these rules.
+
+Flat timing
+===========
+
+The top was timed flat with the final netlists and extracted parasitics of
+both levels, each partition copy under its own instance path, in func and
+shift at SS and FF (make flat-timing, commit f0816d5; full reports and the
+worst path of each class in Lacewing-BIF flat timing). Every class passes.
+The worst slack through each partition port group and placement is listed
+below in ps, as setup at SS and hold at FF in func mode. The scan ports
+are timed in shift mode and have at least 27 ps of hold.
+
+===========  =========  ===============  ===============  ===============  ===============
+Group        Direction  u_group0         u_group1         u_group2         u_group3
+===========  =========  ===============  ===============  ===============  ===============
+cfg_addr     input      344.6 / 93.9     348.9 / 91.9     406.4 / 91.8     408.4 / 92.3
+cfg_read     input      586.6 / 76.3     560.5 / 88.5     609.3 / 70.3     650.4 / 54.3
+cfg_wdata    input      445.3 / 95.7     448.4 / 91.9     446.4 / 77.8     471.0 / 77.1
+cfg_write    input      576.1 / 80.1     593.6 / 76.0     644.6 / 55.5     654.0 / 52.0
+fct_gain     input      403.1 / 117.0    404.6 / 113.5    522.2 / 75.4     507.0 / 71.2
+fct_load     input      504.5 / 110.3    502.7 / 112.7    580.4 / 80.1     586.8 / 79.1
+grp_data     input      577.2 / 46.1     585.3 / 39.8     573.9 / 47.8     568.4 / 44.2
+grp_first    input      666.0 / 40.9     681.9 / 43.0     691.0 / 34.9     682.1 / 34.1
+grp_seam     input      534.3 / 106.5    584.6 / 77.4     654.5 / 50.8     642.7 / 51.1
+grp_valid    input      626.3 / 55.0     635.6 / 59.1     684.6 / 35.9     659.2 / 41.4
+rst_n        input      427.4 / 117.4    341.6 / 155.7    422.0 / 111.8    404.3 / 120.1
+cfg_rdata    output     462.7 / 60.7     486.8 / 61.8     509.6 / 72.1     540.7 / 59.8
+code_data    output     401.2 / 116.1    463.6 / 80.8     634.8 / 35.1     569.1 / 41.7
+code_strobe  output     368.2 / 107.5    441.6 / 193.3    552.2 / 129.7    451.7 / 171.2
+===========  =========  ===============  ===============  ===============  ===============
+
+The worst setup slack of the flat hierarchy is +18.0 ps, on the ingress at
+SS, and the worst hold slack +3.5 ps, from ``apb_paddr[2]`` at FF. Every
+partition port group keeps at least 340 ps of setup and 34 ps of hold in
+every placement, so the one set of budgets holds in all four.
+
+Registers
+=========
+
+The register map, with each register's offset, fields, reset value and
+access, is given in Lacewing-BIF interface and register map, Registers.
+Registers are reached over the APB port, and the partitions' beam gains,
+staggers and seam lanes through the top's configuration bus at offsets
+0x400 and up.
+
+Pass-buffer latency
+===================
+
+The second-pass shares reach every partition's input register 7 cycles
+after the column address leaves the sequencer, from each of the 8 banks
+alike. The measured table per bank and partition, on the RTL and on the
+final netlists of both levels, is Lacewing-BIF pass-buffer latency, which
+make latency-netlist writes and which fails on any pair above 7 cycles.
