@@ -204,6 +204,9 @@ set port_hold_margin 10.0
 set port_hold_corner FF
 set port_hold_cell   HB1xp67_ASAP7_75t_L
 
+# Slew limit of the ECO round, in ps, under the cells' 320 ps
+set eco_max_slew     290
+
 # ============================================================================
 # Checks
 # ============================================================================

@@ -27,11 +27,29 @@ read_top_constraints $::env(SDC)
 set_layout_defaults
 extract_for_timing $results/parasitics/5_eco_before.spef
 
+# Sign-off read one repair buffer's input at 343 ps, over the cells' limit
+# of 320 ps, which this session's extraction had kept under it, so the
+# round repairs slew to a tighter limit of its own
+set_max_transition $eco_max_slew [current_design]
+
 # ============================================================================
 # Findings
 # ============================================================================
 
-set findings [eco_findings]
+# Sign-off also holds the slew of nets that case analysis makes constant,
+# such as the scan enable in func mode, which this timer leaves out. The
+# electrical findings and repair therefore run with scan_en free.
+proc electrical_findings {} {
+    unset_case_analysis [get_ports scan_en]
+    set counts [dict create \
+        slew        [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count] \
+        fanout      [sta::max_fanout_violation_count]]
+    set_case_analysis 0 [get_ports scan_en]
+    return $counts
+}
+
+set findings [dict merge [eco_findings] [electrical_findings]]
 puts "ECO findings: $findings"
 
 # The port budgets count from the mean clock arrival, which this session
@@ -63,7 +81,9 @@ if {[eco_total $findings] > 0} {
     foreach pin $port_pins {
         insert_buffer -buffer_cell $port_hold_cell -load_pins [list $pin] -buffer_name port_hold -net_name port_hold
     }
+    unset_case_analysis [get_ports scan_en]
     repair_design
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup
     repair_timing -hold -hold_margin $route_hold_margin
     join_regions
@@ -77,7 +97,7 @@ if {[eco_total $findings] > 0} {
     check_placement
 
     extract_for_timing $results/parasitics/5_eco.spef
-    puts "ECO findings after the round: [eco_findings]"
+    puts "ECO findings after the round: [dict merge [eco_findings] [electrical_findings]]"
 }
 
 # ============================================================================
