@@ -1,10 +1,11 @@
 # ============================================================================
-# checks.mk  scan shift, four-state reset and SLVT share checks
+# checks.mk  scan, reset, SLVT, latency, overflow and DRC stand-in checks
 # ============================================================================
 
-# Placed netlists for now, the final ones once the levels are routed
-PARTITION_NETLIST ?= build/beam_group/2_place.v
-TOP_NETLIST       ?= build/bif_top/2_place.v
+# Final netlists; the top's chains are stitched after its clock tree, so
+# its placed netlist has no chains
+PARTITION_NETLIST ?= build/beam_group/final.v
+TOP_NETLIST       ?= build/bif_top/final.v
 CHECKS_WORK       ?= build/checks
 
 .PHONY: check-overflow check-nested-pads checks check-scan check-reset check-reset-netlist check-slvt \

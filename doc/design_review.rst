@@ -13,7 +13,9 @@ timing budgets across boundaries and corners, the clock and power plans, and
 the hazards of the design. Only faults that could be shown with a failing case
 were kept. Cases DR-1 to DR-12 came from the first pass. DR-13 and DR-14 were
 found on a second reading of the clocking and the sweep control. Every case was
-held, and its fix is part of the specification.
+held, and its fix is part of the specification. DR-15 records the review of
+the shared pair read registers, the one architecture change after the RTL
+freeze.
 
 The cases are listed below with the test or run that covers each. Results are
 kept in the run records, and a case whose covering run has not been made is
@@ -178,6 +180,23 @@ still open.
        sweep runs to the end of its tail, and ``STATUS.BUSY`` shows it.
        Software waits for ``BUSY`` to fall before it restarts the rasterizer.
      - testbench run ``sweep_control``
+   * - DR-15
+     - One read register per bank pair, after the RTL freeze, reviewed
+       on its own. No failing case was found. The two banks of a pair are
+       never read in one cycle for any input sequence of the pass buffer,
+       with core resets at any time (shown by induction), and every select
+       of pair p follows a read of exactly the selected bank one cycle
+       before, given that a write of column c meets only reads of columns
+       c+1 and c+2, which the sequencer keeps. A pair register that no read
+       loaded is never selected, and no unknown SRAM output reached a share
+       in RTL or final-netlist runs of every testbench item.
+     - none
+     - no fault
+     - none needed; the specification's pipeline, budget and lead-window
+       text names the pair read register
+     - testbench on RTL and final netlists, pass-buffer latency on both,
+       flat timing of the SRAM outputs to the pair registers (579 ps setup
+       at SS, 114 ps hold at FF)
 
 Checked and found sound
 =======================

@@ -401,8 +401,8 @@ Output delay   600 ps   311 ps              code pins to the egress registers, l
 =============  =======  ==================  ==================================================
 
 No stage of the pipeline in section 3 carries more than about 250 um of wire.
-The read of the farthest bank has a full cycle from E2 to the bank read
-register beside it, and the crossing to the farthest partition is spread over
+The read of the farthest bank has a full cycle from E2 to the pair read
+register in its pin channel, and the crossing to the farthest partition is spread over
 E3 to E7.
 
 SRAM timing
@@ -467,8 +467,8 @@ grows with the depth of the tree. The upper bounds are::
     L_max(read)  = t_access_min + d_read - t_hold_read - u_hold - k_read + c_read
 
 where T is the 941 ps period, ``u_setup`` the 30 ps setup uncertainty,
-``t_access_min`` the derated 196.2 ps, ``d_read`` the wire to the read
-register and ``t_hold_read`` that register's hold time (5 to 9 ps). The
+``t_access_min`` the derated 196.2 ps, ``d_read`` the wire and the pair
+multiplexer to the read register and ``t_hold_read`` that register's hold time (5 to 9 ps). The
 clock term ``k_setup`` is the SRAM pin's middle less its early latency,
 plus the launching register's late latency less the port registers' mean.
 The clock term ``k_read`` is the same SRAM term plus the read register's
