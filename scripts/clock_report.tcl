@@ -340,8 +340,8 @@ if {[info commands find_timing_paths] eq ""} {
     lappend text "Partition clock pins"
     lappend text "===================="
     lappend text ""
-    lappend text "A partition's registers lie behind its clock pin by the middle of the"
-    lappend text "clock tree paths of its timing view, read at the pin's slew. Their"
+    lappend text "A partition's registers lie behind its clock pin by their mean latency,"
+    lappend text "which the partition's view stage measures at each corner. Their"
     lappend text "latency, and its offset from the mean latency of the top's ``clk``"
     lappend text "registers, are listed below in ps for func mode."
     lappend text ""
@@ -626,10 +626,15 @@ puts $report ""
 # Partition clock pins
 # ============================================================================
 
-# Each partition's registers sit the middle of its view's clock tree
-# paths behind its pin, at the pin's slew
+# Each partition's registers sit their mean latency behind its pin, as
+# the partition's view stage measured it for this corner
 if {$level eq "bif_top"} {
     set view [lindex $timing_views end]
+    set file [open [string map {.lib .txt} [string map [list _$corner.lib _latency_$corner.lib] $view]]]
+    if {![regexp {clk_mean_ps\s+([-0-9.]+)} [read $file] -> partition_mean]} {
+        error "no mean register latency of the partition"
+    }
+    close $file
     set top_mean [dict get $clock_means clk]
     puts $report [format "%-10s %8s %8s %9s %8s" partition pin_ps slew_ps inside_ps offset_ps]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -639,7 +644,7 @@ if {$level eq "bif_top"} {
         set pin [get_pins [$inst getName]/$partition_pin]
         set arrival [latency_of $pin]
         set slew [get_property $pin slew_max_rise]
-        set inside [expr {$arrival + [lindex [view_clock_latency $view $partition_pin $slew] 2]}]
+        set inside [expr {$arrival + $partition_mean}]
         set offset [expr {$inside - $top_mean}]
         puts $table [join [list partition [$inst getName] [format %.1f $arrival] [format %.1f $inside] \
             [format %+.1f $offset]] \t]
