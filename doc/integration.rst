@@ -56,28 +56,28 @@ high and both clocks run at 10 ns. The block contains its clock tree, and the
 arcs of its Liberty views include the clock insertion delay.
 
 The insertion delay and skew of each clock at the registers of the final
-layouts are listed below in ps (Lacewing-BIF clock report, from the layouts
-of commit 30384f5). Latency is the middle of the early and late arrival at a
+layouts are listed below in ps (Lacewing-BIF clock report, release run of
+commit e0449a0). Latency is the middle of the early and late arrival at a
 register's clock pin. The shift mode gives the same figures.
 
 ==========  =====  ======  =========  ============  ========  ====
 Level       Clock  Corner  Registers  Min           Mean      Skew
 ==========  =====  ======  =========  ============  ========  ====
-bif_top     clk    SS      4,615      344.0         377.6     67.5
-bif_top     clk    FF      4,615      197.3         220.0     51.8
-bif_top     pclk   SS      79         131.3         139.5     17.4
-bif_top     pclk   FF      79         72.1          81.2      18.1
+bif_top     clk    SS      4,615      347.2         372.2     47.6
+bif_top     clk    FF      4,615      199.4         215.4     30.0
+bif_top     pclk   SS      79         130.3         138.5     17.7
+bif_top     pclk   FF      79         71.5          80.5      18.1
 beam_group  clk    SS      4,845      212.3         224.9     24.1
 beam_group  clk    FF      4,845      120.6         132.2     21.0
 ==========  =====  ======  =========  ============  ========  ====
 
 Each partition copy hangs on a tap of the top's tree, which lands the mean
-latency of its registers within 26 ps of the top's own. Each SRAM at both
-levels is clocked ahead of its port registers from an earlier net of the
-tree. The leads are 30 to 50 ps at FF and 49 to 96 ps at SS, each within the
-window between hold at the SRAM inputs and hold at the read registers that
-Lacewing-BIF design specification, SRAM clock lead derives. The SRAM figures
-are estimates.
+latency of its registers within 7 ps of the mean of the top's own. Each
+SRAM at both levels is clocked ahead of its port registers from an earlier
+net of the tree. The leads are 30 to 55 ps at FF and 49 to 96 ps at SS, each
+within the window between hold at the SRAM inputs and hold at the read
+registers that Lacewing-BIF design specification, SRAM clock lead derives.
+The SRAM figures are estimates.
 
 Port budgets
 ============
@@ -319,34 +319,35 @@ Flat timing
 
 The top was timed flat with the final netlists and extracted parasitics of
 both levels, each partition copy under its own instance path, in func and
-shift at SS and FF (make flat-timing, commit f0816d5; full reports and the
-worst path of each class in Lacewing-BIF flat timing). Every class passes.
-The worst slack through each partition port group and placement is listed
-below in ps, as setup at SS and hold at FF in func mode. The scan ports
-are timed in shift mode and have at least 27 ps of hold.
+shift at SS and FF, by make flat-timing in the release run of commit
+e0449a0. The full reports and the worst path of each class are in
+Lacewing-BIF flat timing, and every class passes. The worst slack through
+each partition port group and placement is listed below in ps, as setup at
+SS and hold at FF in func mode. The scan outputs keep at least 27.3 ps
+of hold.
 
 ===========  =========  ===============  ===============  ===============  ===============
 Group        Direction  u_group0         u_group1         u_group2         u_group3
 ===========  =========  ===============  ===============  ===============  ===============
 cfg_addr     input      344.6 / 93.9     348.9 / 91.9     406.4 / 91.8     408.4 / 92.3
 cfg_read     input      586.6 / 76.3     560.5 / 88.5     609.3 / 70.3     650.4 / 54.3
-cfg_wdata    input      445.3 / 95.7     448.4 / 91.9     446.4 / 77.8     471.0 / 77.1
+cfg_wdata    input      445.3 / 95.7     448.4 / 91.9     446.0 / 77.8     471.0 / 77.2
 cfg_write    input      576.1 / 80.1     593.6 / 76.0     644.6 / 55.5     654.0 / 52.0
-fct_gain     input      403.1 / 117.0    404.6 / 113.5    522.2 / 75.4     507.0 / 71.2
+fct_gain     input      403.5 / 117.0    405.0 / 113.5    522.2 / 75.4     507.0 / 71.3
 fct_load     input      504.5 / 110.3    502.7 / 112.7    580.4 / 80.1     586.8 / 79.1
-grp_data     input      577.2 / 46.1     585.3 / 39.8     573.9 / 47.8     568.4 / 44.2
+grp_data     input      577.2 / 46.1     585.3 / 39.8     573.9 / 47.8     568.2 / 44.2
 grp_first    input      666.0 / 40.9     681.9 / 43.0     691.0 / 34.9     682.1 / 34.1
-grp_seam     input      534.3 / 106.5    584.6 / 77.4     654.5 / 50.8     642.7 / 51.1
-grp_valid    input      626.3 / 55.0     635.6 / 59.1     684.6 / 35.9     659.2 / 41.4
+grp_seam     input      534.3 / 106.5    584.5 / 77.4     654.5 / 50.8     642.6 / 51.1
+grp_valid    input      626.3 / 55.0     635.6 / 59.1     684.6 / 35.9     659.2 / 41.5
 rst_n        input      427.4 / 117.4    341.6 / 155.7    422.0 / 111.8    404.3 / 120.1
-cfg_rdata    output     462.7 / 60.7     486.8 / 61.8     509.6 / 72.1     540.7 / 59.8
+cfg_rdata    output     462.7 / 60.7     486.8 / 61.8     509.5 / 72.1     540.7 / 59.8
 code_data    output     401.2 / 116.1    463.6 / 80.8     634.8 / 35.1     569.1 / 41.7
-code_strobe  output     368.2 / 107.5    441.6 / 193.3    552.2 / 129.7    451.7 / 171.2
+code_strobe  output     368.2 / 107.4    441.6 / 193.3    552.2 / 129.7    451.7 / 171.2
 ===========  =========  ===============  ===============  ===============  ===============
 
-The worst setup slack of the flat hierarchy is +18.0 ps, on the ingress at
+The worst setup slack of the flat hierarchy is +18.7 ps, on the ingress at
 SS, and the worst hold slack +3.5 ps, from ``apb_paddr[2]`` at FF. Every
-partition port group keeps at least 340 ps of setup and 34 ps of hold in
+partition port group keeps at least 341 ps of setup and 34.1 ps of hold in
 every placement, so the one set of budgets holds in all four.
 
 Registers

@@ -479,7 +479,7 @@ are clocked after the port registers, which lowers the read bound.
 The terms are measured on the final layouts with their extracted
 parasitics, one mode and corner a session, by make clock-reports, which
 writes them for every SRAM into Lacewing-BIF clock report and fails when a
-lead leaves its window. The report of the layouts of commit 30384f5 gives
+lead leaves its window. The report of the release run (commit e0449a0) gives
 the figures below in ps, as ranges over the eight SRAMs of each level in
 func mode. Room is the least distance from a lead to either bound.
 
@@ -490,10 +490,10 @@ partition   SS      48.6 to 79.2  -31.4 to      150.2 to      71.9
                                   -15.7         167.1
 partition   FF      29.8 to 48.0  11.5 to 19.9  164.3 to      13.4
                                                 174.7
-top         SS      54.8 to 96.3  -13.8 to 1.6  142.8 to      64.0
-                                                185.2
-top         FF      31.3 to 50.3  18.3 to 31.4  148.2 to      13.0
-                                                182.9
+top         SS      55.0 to 96.2  -12.5 to 1.6  160.7 to      66.8
+                                                188.2
+top         FF      35.3 to 55.0  19.9 to 31.5  166.4 to      12.7
+                                                183.6
 ==========  ======  ============  ============  ============  ======
 
 Every lead is within its window at both corners, and in shift mode, whose
@@ -503,13 +503,13 @@ registers. Setup at the SRAM inputs allows leads of over 600 ps and never
 binds, and read setup never binds either.
 
 The taps of both levels are timed at FF, and the leads there come out at
-30 to 50 ps against the 50 ps aimed at, because a tap hangs on an existing
+30 to 55 ps against the 50 ps aimed at, because a tap hangs on an existing
 net of the tree and its delay steps with the buffer sizes. With the
 partition's taps timed at SS, its FF leads were 10 to 26 ps, and 504 of its
 592 SRAM inputs needed a hold buffer. Now only the 32 inputs of
 ``g_delay[3]``, whose lead is the shortest, have one on their worst hold
-path. At the top, 230 of the 1,104 bank inputs have one, 193 of them at
-banks 3 and 5. The leads at SS, 49 to 96 ps, keep at least 76 ps from the
+path. At the top, 203 of the 1,104 bank inputs have one, 165 of them at
+banks 3 and 5. The leads at SS, 49 to 96 ps, keep at least 79 ps from the
 read bound.
 
 The read bound rests on the typical-only SRAM view. An SRAM at FF would

@@ -10,37 +10,39 @@ seam lines are blended and each dose is scaled by a per-facet gain. It is
 built in ASAP7 at 941 ps (1.0625 GHz) as one top level, `bif_top`, with four
 placed copies of the hardened partition `beam_group`, and 40 SRAM macros.
 
-![bif_top routed, run rt-10](doc/images/bif_top_final.png)
+![bif_top routed, release run](doc/images/bif_top_final.png)
 
-*bif_top routed (run rt-10): the four partitions at the corners, the eight
+*bif_top routed (release run): the four partitions at the corners, the eight
 pass-buffer banks in the center column around the splitter and crossbar,
 the ingress band on the west edge and the egress band on the east edge.*
 
-Version 1.0. **The design is not signed off.** The partition `beam_group`
-gives SIGNOFF PASS. The top `bif_top` gives SIGNOFF OPEN: every check of the
-sign-off command passes but DRC rule M4.W.3, whose markers are the
-partition's supply vias on its SRAMs' supply bars, which the command reads
-at the partition's level and not inside the top (a fault of the command,
-open in [signoff/pending](signoff/pending)). The top's first global route
-also still ends 4 tracks over the router's reserve. The figures below come
-from the layouts of commit `30384f5` and the runs named; the release record
+Version 1.0, commit `e0449a0`. **The design is not signed off.** The
+partition `beam_group` gives SIGNOFF PASS. The top `bif_top` gives SIGNOFF
+OPEN: every check of the sign-off command passes but DRC rule M4.W.3, whose
+markers are the partition's supply vias on its SRAMs' supply bars, which
+the command reads at the partition's level and not inside the top (a fault
+of the command, open in [signoff/pending](signoff/pending)). Two of the
+project's own checks fail: the top's first global route ends 1 track over
+the router's reserve, and the top's Liberty views differ from flat timing
+on the egress outputs. The figures below come from the release run, one
+`make signoff` from a clean clone of commit `e0449a0`; the release record
 is [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 941 ps | no negative slack | partition +54.2 ps, top +17.6 ps, flat +16.8 ps | so-4, so-5, flat timing |
-| Hold at SS and FF | no negative slack | partition +5.0 ps, top +1.3 ps, flat see runs/flat_timing.rst | so-4, so-5, flat timing |
-| SLVT share | at most 32% of cells at each level | partition 3.2%, top 2.7% | rt-9, rt-10 (`make checks`) |
-| Partition utilization at RTL freeze | 54% | 54.6% placed at freeze (run pl-2) | pl-2 |
-| Plain channels between partitions | at most 12 um | 11.868 um | rt-10 (`make check-floorplan`) |
-| Static IR drop | within 3% per rail: top 2.5%, partition 0.5% | partition 0.48% (VDD) and 0.25% (VSS); top 1.79% and 2.06%; 2.27% and 2.31% summed | so-4, so-5, `make ir-split` |
-| Pass-buffer latency, every bank to every partition | at most 7 cycles | 7 cycles for all 32 pairs, RTL and final netlists | [doc/latency.rst](doc/latency.rst) |
-| One set of partition port budgets in all four placements, flat timing | holds | every class positive in func and shift at SS and FF | [runs/flat_timing.rst](runs/flat_timing.rst) |
-| Throughput | 32 codes a cycle | 32.00 (`bench_codes_per_cycle`) | so-4, so-5 |
-| Size | about 116,000 placed cells (planned 16,000 a partition and 16,000 at the top since the first synthesis) | 91,532 placed cells: partition 18,478 x 4, top 17,620 | rt-9, rt-10 |
-| Global route before detailed routing | no overflow | partition 0, top 4 tracks (3 after repair) | rt-9, rt-10 (`make check-overflow`) |
+| Setup at SS, 5% OCV, 941 ps | no negative slack | partition +54.2 ps, top +33.6 ps, flat +18.7 ps | release run |
+| Hold at SS and FF | no negative slack | partition +5.0 ps, top +2.7 ps, flat +3.5 ps | release run |
+| SLVT share | at most 32% of cells at each level | partition 3.2%, top 0.5% | release run (`make checks`) |
+| Partition utilization at RTL freeze | 54% | 54.6% placed at freeze | pl-2 |
+| Plain channels between partitions | at most 12 um | 11.868 um | release run (`make check-floorplan`) |
+| Static IR drop | within 3% per rail: top 2.5%, partition 0.5% | partition 0.48% (VDD) and 0.25% (VSS); top 1.79% and 2.06%; 2.27% and 2.31% summed | release run (`make ir-split`) |
+| Pass-buffer latency, every bank to every partition | at most 7 cycles | 7 cycles for all 32 pairs, RTL and final netlists | release run, [doc/latency.rst](doc/latency.rst) |
+| One set of partition port budgets in all four placements, flat timing | holds | every class positive in func and shift at SS and FF, every driven net annotated | release run, [runs/flat_timing.rst](runs/flat_timing.rst) |
+| Throughput | 32 codes a cycle | 32.00 (`bench_codes_per_cycle`) | release run |
+| Size | about 116,000 placed cells (planned 16,000 a partition and 16,000 at the top since the first synthesis) | 91,232 placed cells: partition 18,478 x 4, top 17,320 | release run |
+| Global route before detailed routing | no overflow | partition 0, top 1 track (1 after repair) | release run (`make check-overflow`) |
 
 Figures that rest on the kit's fakeram SRAM views (SRAM paths, macro power,
 IR drop) are estimates, since those views come from an abstract model with a
@@ -81,16 +83,22 @@ Closed:
 - the project's own checks: scan shift through every chain, four-state
   reset, SLVT share, floorplan rules, pass-buffer latency on RTL and final
   netlists, flat timing with every driven net annotated, the IR split, the
-  LEF and Liberty views against their layouts, and the SRAM clock leads
-  against their windows.
+  LEF abstracts against their layouts, the partition's Liberty views
+  against flat timing, and the SRAM clock leads against their windows.
 
 Open (see [signoff/pending](signoff/pending) and the run records):
 - top DRC rule M4.W.3: 759 markers, all on the supply bars of the
   partitions' SRAMs, which the top's sign-off reads as empty cells;
   `make check-nested-pads` stands in for that item (run 010);
-- the top's first global route ends 4 tracks over the reserve at the
-  mouths of the bank and west channels into the middle band, down from 49
-  over three attempts; detailed routing is clean (run 010).
+- the top's first global route ends 1 track over the reserve at a channel
+  mouth of the middle band, down from 49 over three attempts; detailed
+  routing is clean (run 010);
+- the top's Liberty views put the clock-to-output arcs of the gated egress
+  registers 88 to 104 ps earlier than flat timing, so `make liberty-check`
+  fails for the top; the partition's views agree within 8.2 ps;
+- five control mutants at the top and two at the partition survive with no
+  test found, and the one equivalence proof tried ended undecided
+  ([doc/verification.rst](doc/verification.rst)).
 
 ## Building and testing
 
