@@ -22,3 +22,5 @@ rt-9,beam_group,final,c1ee517,9f98f2f,47.9,0,4.4,0,0,18478,3064.4,59.1,3.2,011-p
 rt-10,bif_top,final,c1ee517,30384f5,29.8,0,5.7,4,759,17620,2941.2,12.8,2.7,012-signoff-both-levels
 so-4,beam_group,signoff,c1ee517,9f98f2f,54.2,0,5.0,0,0,18478,3064.4,59.1,3.2,012-signoff-both-levels
 so-5,bif_top,signoff,c1ee517,30384f5,17.6,0,1.3,4,759,17620,2941.2,12.8,2.7,012-signoff-both-levels
+rel-1,beam_group,signoff,c1ee517,e0449a0,54.2,0,5.0,0,0,18478,3064.4,59.1,3.2,release
+rel-1,bif_top,signoff,c1ee517,e0449a0,33.6,0,2.7,1,759,17320,2918.2,12.8,0.5,release
