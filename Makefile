@@ -6,6 +6,7 @@ include tools/tools.mk
 include checks.mk
 include flat.mk
 include tests/mutants/mutants.mk
+include eco/eco.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 

@@ -224,41 +224,45 @@ Control and status
 
 The control and status registers are listed below.
 
-=======  =================  ======  ======================================
-Offset   Name               Access  Function
-=======  =================  ======  ======================================
-0x000    ``CTRL``           RW      bit 0 ``ENABLE``; a write commits the
-                                    staged sweep settings
-0x004    ``STATUS``         RO      bit 0 ``BUSY``, bit 1 ``PENDING``
-0x008    ``SWEEP_LEN``      RW      staged lengths
-0x00C    ``SWEEP_MODE``     RW      staged fraction and flags
-0x010    ``ACTIVE_LEN``     RO      lengths of the last accepted sweep
-0x014    ``ACTIVE_MODE``    RO      fraction and flags of that sweep
-0x018    ``PREV_LEN``       RO      bits 11..0, ``COLUMNS`` of the sweep
-                                    before it, read against buffered columns
-0x01C    ``FACET``          RO      bits 4..0, facet of the last accepted
-                                    sweep
-0x020    ``START_IGNORED``  RW      bits 15..0, ignored start requests
-0x024    ``UNDERRUN``       RW      bits 15..0, underrun cycles
-0x028    ``SWEEP_COUNT``    RW      bits 15..0, accepted start requests
-=======  =================  ======  ======================================
+=======  =====================  ======  ======================================
+Offset   Name                   Access  Function
+=======  =====================  ======  ======================================
+0x000    ``CTRL``               RW      bit 0 ``ENABLE``; a write commits the
+                                        staged sweep settings
+0x004    ``STATUS``             RO      bit 0 ``BUSY``, bit 1 ``PENDING``
+0x008    ``SWEEP_LEN``          RW      staged lengths
+0x00C    ``SWEEP_MODE``         RW      staged fraction and flags
+0x010    ``ACTIVE_LEN``         RO      lengths of the last accepted sweep
+0x014    ``ACTIVE_MODE``        RO      fraction and flags of that sweep
+0x018    ``PREV_LEN``           RO      bits 11..0, ``COLUMNS`` of the sweep
+                                        before it, read against buffered columns
+0x01C    ``FACET``              RO      bits 4..0, facet of the last accepted
+                                        sweep
+0x020    ``START_IGNORED``      RW      bits 15..0, ignored start requests
+0x024    ``UNDERRUN``           RW      bits 15..0, underrun cycles
+0x028    ``SWEEP_COUNT``        RW      bits 15..0, accepted start requests
+0x02C    ``FULL_SCALE_LOW``     RW      bits 15..0, full-scale flags of
+                                        beams 0 to 15
+0x030    ``FULL_SCALE_HIGH``    RW      bits 15..0, full-scale flags of
+                                        beams 16 to 31
+=======  =====================  ======  ======================================
 
 The fields of the sweep settings are listed below. ``ACTIVE_LEN`` and
 ``ACTIVE_MODE`` have the layout of ``SWEEP_LEN`` and ``SWEEP_MODE``.
 
-=============  =======  ==============  ======  ============  =============
-Register       Bits     Field           Reset   Range         Clamp
-=============  =======  ==============  ======  ============  =============
-``SWEEP_LEN``  11..0    ``COLUMNS``     2048    1 to 2048     0 reads 1,
-                                                              above 2048
-                                                              reads 2048
-``SWEEP_LEN``  27..16   ``TAIL``        2016    0 to 4095
-``SWEEP_MODE`` 8..0     ``FRACTION``    128     0 to 256      to 256
-``SWEEP_MODE`` 12       ``DIRECTION``   0
-``SWEEP_MODE`` 13       ``FIRST``       0
-``SWEEP_MODE`` 14       ``FLUSH``       0
-``SWEEP_MODE`` 19..16   ``SEAM``        0
-=============  =======  ==============  ======  ============  =============
+==============  =======  ==============  ======  ============  =============
+Register        Bits     Field           Reset   Range         Clamp
+==============  =======  ==============  ======  ============  =============
+``SWEEP_LEN``   11..0    ``COLUMNS``     2048    1 to 2048     0 reads 1,
+                                                               above 2048
+                                                               reads 2048
+``SWEEP_LEN``   27..16   ``TAIL``        2016    0 to 4095
+``SWEEP_MODE``  8..0     ``FRACTION``    128     0 to 256      to 256
+``SWEEP_MODE``  12       ``DIRECTION``   0
+``SWEEP_MODE``  13       ``FIRST``       0
+``SWEEP_MODE``  14       ``FLUSH``       0
+``SWEEP_MODE``  19..16   ``SEAM``        0
+==============  =======  ==============  ======  ============  =============
 
 ``ACTIVE_LEN``, ``ACTIVE_MODE`` and ``FACET`` reset to zero. ``PREV_LEN``
 reads the length that the last accepted sweep compared its buffered columns
@@ -275,6 +279,24 @@ Without a new commit, every sweep takes the same committed set again.
 
 The three counters saturate at 65,535. A write of any value clears a counter.
 Where a count and a clearing write fall in one cycle, the write wins.
+
+The full-scale flags tell calibration which beams reach the top of the
+modulator range. Beam b has bit b of ``FULL_SCALE_LOW`` for b from 0 to 15
+and bit b - 16 of ``FULL_SCALE_HIGH`` for b from 16 to 31. Bits 31..16 of
+both registers read zero. A flag is set at the end of each core cycle in
+which ``mod_strobe`` is high and the beam's code on ``mod_code`` is 1023, and
+stays set until it is cleared. A write clears the flags whose bits are
+written as 1 and leaves the others. A flag that a beat sets and a write clears
+at the same clock edge stays set, so no saturation is lost. Both registers
+reset to zero with the core, and a register-port reset leaves them.
+
+The core cycle in which a write takes effect cannot be told from the ports,
+so a clearing write near a saturating beat has two allowed outcomes, as for
+``CTRL``. A saturating strobe that ends before the write's setup phase
+begins is cleared, so the flag reads 0 unless a later strobe sets it again.
+A saturating strobe that starts after ``apb_pready`` of the write has been
+sampled high always leaves the flag set. For a saturating strobe in between,
+the flag may read either 0 or 1 after the write.
 
 Facet gain table
 ----------------
@@ -330,6 +352,8 @@ APB access during a core reset       ends with ``apb_pslverr``, no effect
 ``CTRL`` write with an accepted      the sweep takes the older set,
 request in one cycle                 ``PENDING`` stays set
 Counter clear with a count           the clear wins
+Full-scale flag clear with a         the flag stays set
+saturating beat at one edge
 Stagger, lane or gain write during   acts from the next sweep
 a sweep
 Pass-buffer read and write of one    the read of column c always comes before
