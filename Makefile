@@ -6,7 +6,6 @@ include tools/tools.mk
 include checks.mk
 include flat.mk
 include tests/mutants/mutants.mk
-include eco/eco.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -381,3 +380,9 @@ records:
 	    if grep -q -- "-dirty" $$source; then echo "records: $$source names a commit with local changes"; exit 1; fi; \
 	    cp $$source $$target; echo "records: $$target from $$source"; \
 	done
+
+# ============================================================================
+# Revision 1.2
+# ============================================================================
+
+include eco/eco.mk

@@ -204,7 +204,7 @@ Chain  Ports                            Clock     Contents                      
 =====  ===============================  ========  ===============================================  ======
 0..7   ``scan_in[k]``, ``scan_out[k]``  ``clk``   for chain k = 2g + j, chain j of partition g     2,999
                                                   (2,422 or 2,423 flops), then a share of the      to
-                                                  top's ``clk`` flops (576 or 577)                  3,000
+                                                  top's ``clk`` flops (576 or 577)                 3,000
 8      ``scan_in[8]``, ``scan_out[8]``  ``pclk``  the top's ``pclk`` flops                         79
 =====  ===============================  ========  ===============================================  ======
 
@@ -385,3 +385,73 @@ after the column address leaves the sequencer, from each of the 8 banks
 alike. The measured table per bank and partition, on the RTL and on the
 final netlists of both levels, is Lacewing-BIF pass-buffer latency, which
 make latency-netlist writes and which fails on any pair above 7 cycles.
+
+Revision 1.2 full-scale flags
+=============================
+
+Revision 1.2 adds the registers ``FULL_SCALE_LOW`` and ``FULL_SCALE_HIGH``
+(Lacewing-BIF interface and register map, Control and status) as a
+functional ECO on the routed and filled top of release 1.1. The partitions
+keep their 1.1 layout and views, and no cell of 1.1 moves. The change was
+planned as follows before its first sign-off run.
+
+Placement of the new logic
+--------------------------
+
+The new logic stands in three places, listed below.
+
+======================  =====================================  =========================================
+Logic                   Place                                  Connection to 1.1
+======================  =====================================  =========================================
+32 detectors, three     free east half of the east band,       one stub on each code register's output
+cells each (two OR5     beside each beam's egress registers    net, which carries the complement of the
+and one OR3)                                                   code bit; where a code register stands
+                                                               across the channel, on the first net of
+                                                               its port path that reaches the band
+strobe inverter         east band, at the middle of the        one input on the strobe's east-band net,
+                        beams' rows                            between its INVx2 and the port buffer
+32 flags (SDFH) with    middle band at the mouth of the east   eight of the register block's ungated
+their set and clear     channel, 214 to 228 um east and 104    clock leaves, four flags each; the core
+logic                   to 122 um north                        reset through one new buffer
+clear and read decode   beside the address, request, write     one input on each register output net
+                        and read-wait registers of the APB
+                        bridge and register block
+read mux entries        beside each of the 16 low read data    an OR after the old read mux, before the
+                        registers                              register's D pin
+======================  =====================================  =========================================
+
+Each detector gives the complement of strobe and full scale, the OR of the
+ten complemented code bits and of the complemented strobe, and its wire
+crosses the east channel to the flags. The channel has no rows, so these
+wires run unbuffered for about 105 um in it, on tracks of the 761 that were
+about half in use in 1.1. From the farthest beam a detect wire is about
+250 um long, with a cycle to spare. The strobe's port path gains one input
+and no wire, and each code register's output net a stub of a few um, so
+the output budgets of ``mod_code`` and ``mod_strobe`` keep their 1.1 margins
+up to a few ps. The east band gets no new clock sink, so the egress clock
+and the port skew stay as built.
+
+The flags join the scan chain that passes the register block's nearest
+flop, just ahead of it, ordered across their area. The chain grows by 32
+flops, an even number, so its polarity at ``scan_out`` is unchanged.
+
+Estimate
+--------
+
+The estimate of the change is listed below. Sign-off of the ECO bounds each
+of the two figures at twice its estimate. The nets of 1.1 that gain a pin
+are the 320 code outputs, the strobe, the register outputs that the decode
+and the write data read, the core reset, the scan enable, the chain, eight
+clock leaves and the 16 read data inputs.
+
+=================================================  =========  ============
+Part                                               Cells      Nets
+=================================================  =========  ============
+detectors and strobe inverter                      97         65 new
+flags, set and clear logic, write data inverters   112        112 new
+decode and read mux entries                        48         48 new
+wire, fanout and hold buffers                      about 140  about 140 new
+nets of 1.1 that gain a pin                                   about 380
+Total                                              about 400  about 750
+Bound in the sign-off configuration                800        1,500
+=================================================  =========  ============

@@ -1,0 +1,112 @@
+# ============================================================================
+# route.tcl  routing of the full-scale flag ECO and its repair round
+# ============================================================================
+
+source flow/common/libraries.tcl
+source flow/common/checks.tcl
+source flow/common/eco.tcl
+source flow/common/reports.tcl
+source flow/bif_top/config.tcl
+source flow/bif_top/constraints.tcl
+source flow/bif_top_eco/config.tcl
+
+set_thread_count 4
+
+read_physical_views [list $bank_lef $partition_lef]
+read_corner_views $corners [list $bank_lib $partition_lib]
+read_db $eco_results/1_edit.odb
+apply_layout_hook
+
+set ::clock_tree_built 1
+read_top_constraints $::env(SDC)
+set_layout_defaults
+set_wire_rc -clock -layer $clock_rc_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+# The new nets and the nets of 1.1 that gained a pin have guides and no
+# wires; every other wire of 1.1 stays where it is
+proc route_changed {drc} {
+    detailed_route -output_drc $drc -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer
+    set file [open $drc]
+    set violations [regexp -all {violation type:} [read $file]]
+    close $file
+    puts "detailed route violations: $violations"
+    return $violations
+}
+
+route_changed $eco_results/reports/2_route.drc
+extract_for_timing $eco_results/parasitics/2_route.spef
+
+# Findings with scan_en free for the electrical limits, as in the flow's
+# own ECO stage
+proc electrical_findings {} {
+    unset_case_analysis [get_ports scan_en]
+    set counts [dict create \
+        slew        [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count] \
+        fanout      [sta::max_fanout_violation_count]]
+    set_case_analysis 0 [get_ports scan_en]
+    return $counts
+}
+
+set_max_transition $eco_max_slew [current_design]
+set findings [dict merge [eco_findings] [electrical_findings]]
+puts "findings on the routed ECO: $findings"
+
+# ============================================================================
+# Repair round
+# ============================================================================
+
+# Cells and nets of 1.1 carry dont_touch from the edit stage, so the round
+# changes new cells and nets only. The cells of 1.1 are locked while the
+# new ones are legalized.
+if {[eco_total $findings] > 0} {
+    set record [placement_record]
+    set released_cells {}
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
+            lappend released_cells $inst
+        }
+    }
+
+    global_route -start_incremental
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+    set repair_options {-skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_last_gasp -skip_placing_again}
+    repair_timing -setup {*}$repair_options
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$repair_options
+    repair_antennas -iterations $antenna_rounds
+    foreach inst $released_cells {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $released_cells {
+        $inst setPlacementStatus PLACED
+    }
+    puts "nets cleared for rerouting: [clear_changed_wires $record]"
+    global_route -end_incremental
+
+    route_changed $eco_results/reports/2_route.drc
+    extract_for_timing $eco_results/parasitics/2_route.spef
+    puts "findings after the round: [dict merge [eco_findings] [electrical_findings]]"
+}
+
+global_connect
+check_placement
+check_antennas -report_file $eco_results/reports/2_route.antenna
+
+# ============================================================================
+# Results
+# ============================================================================
+
+report_stage $eco_results/reports/2_route
+write_db  $eco_results/2_route.odb
+write_def $eco_results/2_route.def
