@@ -107,6 +107,7 @@ latency-netlist-run: latency-probes
 
 # The netlists, the work folder and the preparing rules are in checks.mk
 CHECKS_WORK ?= build/checks
+RESET_FILES ?= tests/reset/reset.f
 
 # $(call check_simulation,ARGUMENTS,LOG)
 define check_simulation
@@ -131,7 +132,7 @@ scan-shift-bif_top: scan-trace-bif_top
 	$(call check_simulation,-f tests/scan/scan.f -f $(CHECKS_WORK)/scan_bif_top/design.f --top scan_tb,$(CHECKS_WORK)/scan_bif_top/sim.log)
 
 reset-rtl:
-	$(call check_simulation,-f tests/reset/reset.f -f tests/reset/bench.f --top reset_tb,$(CHECKS_WORK)/reset_rtl/sim.log)
+	$(call check_simulation,-f $(RESET_FILES) -f tests/reset/bench.f --top reset_tb,$(CHECKS_WORK)/reset_rtl/sim.log)
 
 reset-netlist: reset-models
 	$(call check_simulation,$(CHECKS_WORK)/reset_netlist/cells.v $(TOP_NETLIST) $(PARTITION_NETLIST) -f tests/reset/bench.f --top reset_tb,$(CHECKS_WORK)/reset_netlist/sim.log)
