@@ -155,6 +155,12 @@ CLOCK_OUT      ?= build
 CLOCK_TABLE    ?= build/records/clocks.rst
 CLOCK_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS FF,clock_$(mode)_$(corner)))
 
+# Another layout of a level, for the ECO; empty takes the level's own
+CLOCK_LAYOUT_beam_group ?=
+CLOCK_LAYOUT_bif_top    ?=
+CLOCK_SPEF_beam_group   ?=
+CLOCK_SPEF_bif_top      ?=
+
 clock-reports: $(foreach level,beam_group bif_top,$(CLOCK_SESSIONS:%=$(CLOCK_OUT)/$(level)/reports/%.tsv))
 	OUT=$(CLOCK_OUT) TABLE=$(CLOCK_TABLE) tclsh scripts/clock_report.tcl
 
@@ -163,6 +169,7 @@ define clock_session
 	@mkdir -p $(@D)
 	@echo "clock report $(1) $*"
 	@LEVEL=$(1) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(CLOCK_OUT) \
+	LAYOUT=$(CLOCK_LAYOUT_$(1)) SPEF=$(CLOCK_SPEF_$(1)) \
 	$(PNR) scripts/clock_report.tcl > $(@D)/clock_$*.log 2>&1 \
 	|| (rm -f $@; tail -20 $(@D)/clock_$*.log; exit 1)
 endef
@@ -274,8 +281,14 @@ check-floorplan-bif_top: $(TOP)/final.def
 # The partition through placement, as every landing runs it
 ci-flow: place-beam_group check-floorplan-beam_group
 
-# Hand-off views of both levels, each abstract held to its layout
-views: views-beam_group views-bif_top
+# Hand-off views of the released revision, the partition of 1.1 and the
+# top of 1.2, each abstract held to its layout. views-1.1 builds and checks
+# those of release 1.1.
+views: views-beam_group views-bif_top_eco
+	python3 scripts/lef_check.py $(BG)/views/beam_group.lef $(BG)/final.def --supply-layer M6 --top-layer M6
+	python3 scripts/lef_check.py $(ECO)/views/bif_top.lef $(ECO)/final.def --supply-layer M9 --top-layer M7
+
+views-1.1: views-beam_group views-bif_top
 	python3 scripts/lef_check.py $(BG)/views/beam_group.lef $(BG)/final.def --supply-layer M6 --top-layer M6
 	python3 scripts/lef_check.py $(TOP)/views/bif_top.lef $(TOP)/final.def --supply-layer M9 --top-layer M7
 
@@ -315,19 +328,23 @@ CI := build/ci
 # (make -n) prints them and starts nothing
 SUBMAKE = $(MAKE) --no-print-directory
 
-# Bench on both levels, the partition through placement with its checks,
-# its placed netlist proved against the RTL, and early sign-off of both
+# Bench on both levels and on the patched top of revision 1.2, the
+# partition through placement with its checks, its placed netlist proved
+# against the RTL, and early sign-off of both levels
 ci:
 	python3 -m pytest -q model
 	$(SUBMAKE) latency
 	signoff run signoff/beam_group.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/beam_group
 	signoff run signoff/bif_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/bif_top
+	$(SUBMAKE) eco-sources
+	python3 -m pytest -q $(ECO_SRC)/model
+	signoff run signoff/bif_top_eco.toml --only lock,design,bench,mutants -j 8 --out $(CI)/bif_top_eco
 	$(SUBMAKE) ci-flow
 	$(SUBMAKE) prove-placed-beam_group
 	$(SUBMAKE) views-beam_group synth-bif_top
 	signoff run signoff/beam_group.toml --early $(BG)/2_place.def --out $(CI)/early_beam_group
 	signoff run signoff/bif_top.toml --early $(TOP)/synth/bif_top.v --out $(CI)/early_bif_top
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 12 passed, 0 failed"
 
 # ============================================================================
 # Sign-off inputs
@@ -341,13 +358,24 @@ signoff/bif_top.feeds.toml: $(TOP)/1_floorplan.odb scripts/supply_feeds.tcl
 # Sign-off
 # ============================================================================
 
-# Every level from its sources to GDS, the sign-off command at both levels
-# and the project's own checks. All of them run, and the target fails if
-# any of them failed.
+# Both revisions from the sources to GDS, each signed off and checked.
+# Release 1.1 is the partition and the top; revision 1.2 is the top with
+# the full-scale flag ECO on the 1.1 partitions. All steps run, and the
+# target fails if any of them failed.
 SIGNOFF_JOBS ?= 8
 
-signoff: final-beam_group views-beam_group final-bif_top signoff/bif_top.feeds.toml
+.PHONY: signoff signoff-1.1 signoff-1.2 views-1.1
+
+signoff:
 	@failed=""; \
+	$(SUBMAKE) signoff-1.1 || failed="$$failed 1.1"; \
+	$(SUBMAKE) signoff-1.2 || failed="$$failed 1.2"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed in revision:$$failed"; exit 1; fi; \
+	echo "make signoff: every step of revisions 1.1 and 1.2 passed"
+
+signoff-1.1: final-beam_group views-beam_group final-bif_top signoff/bif_top.feeds.toml
+	@echo "revision 1.1: sign-off of beam_group and bif_top"; \
+	failed=""; \
 	signoff run signoff/beam_group.toml -j $(SIGNOFF_JOBS) || failed="$$failed beam_group"; \
 	signoff run signoff/bif_top.toml -j $(SIGNOFF_JOBS) || failed="$$failed bif_top"; \
 	$(SUBMAKE) -k checks PARTITION_NETLIST=$(BG)/final.v TOP_NETLIST=$(TOP)/final.v || failed="$$failed checks"; \
@@ -357,10 +385,18 @@ signoff: final-beam_group views-beam_group final-bif_top signoff/bif_top.feeds.t
 	$(SUBMAKE) ir-split || failed="$$failed ir-split"; \
 	$(SUBMAKE) check-floorplan || failed="$$failed floorplan"; \
 	$(SUBMAKE) check-overflow || failed="$$failed overflow"; \
-	$(SUBMAKE) views || failed="$$failed views"; \
+	$(SUBMAKE) views-1.1 || failed="$$failed views"; \
 	$(SUBMAKE) liberty-check || failed="$$failed liberty-check"; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "revision 1.1: failed:$$failed"; exit 1; fi; \
+	echo "revision 1.1: every step passed"
+
+signoff-1.2: final-bif_top_eco views-bif_top_eco signoff/bif_top.feeds.toml
+	@echo "revision 1.2: sign-off of bif_top_eco, the top with the full-scale flags"; \
+	failed=""; \
+	signoff run signoff/bif_top_eco.toml -j $(SIGNOFF_JOBS) || failed="$$failed bif_top_eco"; \
+	$(SUBMAKE) -k checks-bif_top_eco || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "revision 1.2: failed:$$failed"; exit 1; fi; \
+	echo "revision 1.2: every step passed"
 
 # ============================================================================
 # Records

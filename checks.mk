@@ -77,8 +77,10 @@ latency-probes:
 
 # The top's route stage writes its overflow before and after repair; both
 # must be zero. The partition's stage stops on any overflow by itself.
+OVERFLOW_REPORT ?= build/bif_top/reports/4_route.overflow
+
 check-overflow:
-	@test -s build/bif_top/reports/4_route.overflow || { echo "FAIL no overflow figures of bif_top"; exit 1; }
+	@test -s $(OVERFLOW_REPORT) || { echo "FAIL no overflow figures in $(OVERFLOW_REPORT)"; exit 1; }
 	@awk 'NF != 2 || $$2 !~ /^[0-9]+$$/ { bad = 1; next } $$2 > 0 { over = 1 } { print "bif_top global route " $$1 ": " $$2 } \
 	    END { if (bad || NR != 2) { print "FAIL unreadable overflow figures"; exit 1 } if (over) { print "FAIL overflow"; exit 1 } print "PASS" }' \
-	    build/bif_top/reports/4_route.overflow
+	    $(OVERFLOW_REPORT)

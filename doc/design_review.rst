@@ -15,7 +15,9 @@ were kept. Cases DR-1 to DR-12 came from the first pass. DR-13 and DR-14 were
 found on a second reading of the clocking and the sweep control. Every case was
 held, and its fix is part of the specification. DR-15 records the review of
 the shared pair read registers, the one architecture change after the RTL
-freeze.
+freeze. DR-16 to DR-18 came from a review of revision 1.2, the full-scale
+flags made as an ECO on the signed-off top, against the specification, the
+plan and the released design.
 
 The cases are listed below with the test or run that covers each. Results are
 kept in the run records, and a case whose covering run has not been made is
@@ -198,6 +200,44 @@ still open.
        flat timing of the SRAM outputs to the pair registers (579 ps setup
        at SS, 114 ps hold at FF)
 
+   * - DR-16
+     - One 32-bit flag register for revision 1.2. The register path
+       carries 28 bits (``apb_pwdata[27:0]``, ``apb_prdata[31:28]`` tied low
+       in the routed netlist), so the flags of beams 28 to 31 could never be
+       read or cleared, and no test or mutant could see them.
+     - high
+     - held
+     - Two registers, ``FULL_SCALE_LOW`` at 0x02C and ``FULL_SCALE_HIGH`` at
+       0x030, bits 15..0 each. Both offsets leave the unmapped-address
+       tests.
+     - testbench runs that saturate, read and clear beams 15, 16 and 31
+   * - DR-17
+     - Detect flops in the east band. The strobe's east-band net (7.75 fF,
+       driven by an INVx2) would gain about 100 um of wire and 32 inputs,
+       about 35 fF and 23 to 125 ps at SS, and new flops there would hang
+       on the egress gates' leaves and move the codes' clock, whose port
+       skew is 25.3 and 27.7 ps against 47.05 ps.
+     - medium
+     - held
+     - Combinational detectors, the strobe through one new cell on its
+       east-band net, and the flags at the register block on its own
+       leaves. The east band gets no new clock sink.
+     - ECO run record (output slack of ``mod_code`` and ``mod_strobe`` and
+       the port skew before and after), sign-off timing of the ECO
+   * - DR-18
+     - "Set wins in the same cycle" with a pipelined detect. A clearing
+       write one cycle after a saturating strobe meets the delayed set and
+       leaves the flag at 1, where the rule gives 0, so a testbench written
+       to the rule fails now and then.
+     - low
+     - held
+     - The flag is set at the end of the strobe cycle. A clear near a
+       saturating strobe has two allowed outcomes, stated in the interface
+       as for ``CTRL``.
+     - testbench run that clears in the strobe cycle and in the cycles
+       around it, accepting either allowed outcome and requiring the flag
+       when the set comes after the write
+
 Checked and found sound
 =======================
 
@@ -213,3 +253,9 @@ The following were worked through and showed no fault:
 * the APB handshake under each reset alone and both together, with resets of
   the 40 ns minimum
 * scan chains kept within one clock domain
+* for revision 1.2: the read of a changing flag register through the APB
+  crossing, the alignment of strobe and codes, a core reset alone and an
+  APB reset alone, scan shift, free sites (east band 5.4% used, north end 9
+  to 18%, middle band near the channel 34%), the east channel's tracks, the
+  read mux's slack of 186 ps, the frozen keep list against fill and tap
+  cells, and the scan chain lengths

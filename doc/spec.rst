@@ -62,6 +62,17 @@ reach the four partition input registers on the same edge.
 The top also contains the APB bridge, the register block with the facet gain
 table, the sweep sequencer and the egress registers at the east pins.
 
+Revision 1.2 adds the full-scale flags. A code held at 1023 is a dose error
+that no later facet corrects, so calibration must know which beams reach the
+top of the modulator range. A detector beside each beam's egress registers
+sees the beam's code at 1023 while ``mod_strobe`` is high, and sets the beam's
+flag in ``FULL_SCALE_LOW`` or ``FULL_SCALE_HIGH`` at the end of that cycle
+(Lacewing-BIF interface and register map, Control and status). The flags
+are split over two registers of 16 bits because the register path carries 28
+bits. The revision was made as an ECO on the routed top of release 1.1, and
+the partitions keep their 1.1 layout (Lacewing-BIF integration notes,
+Revision 1.2 full-scale flags).
+
 Beam-group partition
 --------------------
 

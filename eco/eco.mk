@@ -67,9 +67,11 @@ $(ECO)/stamps/gds: FORCE $(ECO)/stamps/final $(BG)/stamps/gds scripts/merge_gds.
 $(ECO)/final.gds: $(ECO)/stamps/gds
 	$(call merge_gds,bif_top,$(ECO),$(SRAM_LEFS) $(BG)/views/beam_group.lef,$(BG)/final.gds)
 
+# The ECO's cells are highlighted
 $(ECO)/pictures/%.png: $(ECO)/%.odb
 	@mkdir -p $(@D)
-	LEVEL=bif_top DEF=$(ECO)/$*.def IMAGE=$@ WIDTH=2400 $(PICTURE) > $(ECO)/logs/picture_$*.log 2>&1
+	LEVEL=bif_top DEF=$(ECO)/$*.def IMAGE=$@ WIDTH=2400 HIGHLIGHT=$(ECO)/reports/eco_cells.txt \
+	    $(PICTURE) > $(ECO)/logs/picture_$*.log 2>&1
 
 # ============================================================================
 # Views
@@ -87,3 +89,42 @@ $(ECO)/views/bif_top_%.lib: $(ECO)/stamps/views
 
 $(ECO)/views/bif_top_%.sdc: $(ECO)/stamps/views constraints/bif_top_%.sdc flow/bif_top_eco/write_constraints.tcl
 	$(call run_stage,flow/bif_top_eco/write_constraints.tcl,$(ECO)/logs/constraints_$*.log,MODE=$*)
+
+# ============================================================================
+# Project checks of revision 1.2
+# ============================================================================
+
+# The same checks as for 1.1, on the ECO's top with the 1.1 partition.
+# The RTL runs take the patched copy, the records go apart from 1.1's.
+ECO_CHECKS  := build/checks_eco
+ECO_RECORDS := build/records/revision_1.2
+
+.PHONY: checks-bif_top_eco
+
+$(ECO_SRC)/lists/%.f: $(ECO_SRC)/stamp
+	@mkdir -p $(@D)
+	sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' tests/$*/$*.f > $@
+
+checks-bif_top_eco: $(ECO_SRC)/lists/reset.f $(ECO_SRC)/lists/latency.f
+	@failed=""; \
+	$(SUBMAKE) -k checks PARTITION_NETLIST=$(BG)/final.v TOP_NETLIST=$(ECO)/final.v \
+	    CHECKS_WORK=$(ECO_CHECKS) RESET_FILES=$(ECO_SRC)/lists/reset.f || failed="$$failed checks"; \
+	$(SUBMAKE) latency-netlist LATENCY_FILES=$(ECO_SRC)/lists/latency.f LATENCY_TOP_NETLIST=$(ECO)/final.v \
+	    LATENCY_WORK=build/latency_eco LATENCY_TABLE=$(ECO_RECORDS)/latency.rst || failed="$$failed latency"; \
+	$(SUBMAKE) clock-reports CLOCK_OUT=$(ECO_CHECKS) CLOCK_TABLE=$(ECO_RECORDS)/clocks.rst \
+	    CLOCK_LAYOUT_bif_top=$(ECO)/3_final.odb CLOCK_SPEF_bif_top=$(ECO)/final.spef || failed="$$failed clock-reports"; \
+	$(SUBMAKE) flat-timing FLAT_WORK=build/flat_eco FLAT_TOP_NETLIST=$(ECO)/final.v FLAT_TOP_SPEF=$(ECO)/final.spef \
+	    FLAT_SUMMARY=$(ECO_RECORDS)/flat_timing.rst || failed="$$failed flat-timing"; \
+	python3 scripts/ir_split.py --partition build/signoff/beam_group/report.json \
+	    --top build/signoff/bif_top_eco/report.json || failed="$$failed ir-split"; \
+	LEVEL=bif_top DEF=$(ECO)/final.def openroad -exit scripts/check_floorplan.tcl > $(ECO)/logs/check_floorplan.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL)|passed" $(ECO)/logs/check_floorplan.log; \
+	[ $$status -eq 0 ] || failed="$$failed floorplan"; \
+	$(SUBMAKE) check-overflow OVERFLOW_REPORT=$(ECO)/reports/2_route.overflow || failed="$$failed overflow"; \
+	python3 scripts/lef_check.py $(ECO)/views/bif_top.lef $(ECO)/final.def --supply-layer M9 --top-layer M7 \
+	    || failed="$$failed views"; \
+	$(SUBMAKE) liberty-check LIBERTY_WORK=build/liberty_check_eco LIBERTY_SESSIONS="bif_top_SS bif_top_FF bif_top_TT" \
+	    VIEWS_bif_top=$(ECO)/views FLAT_TOP_NETLIST=$(ECO)/final.v FLAT_TOP_SPEF=$(ECO)/final.spef \
+	    || failed="$$failed liberty-check"; \
+	if [ -n "$$failed" ]; then echo "revision 1.2 checks failed:$$failed"; exit 1; fi; \
+	echo "revision 1.2 checks: every step passed"

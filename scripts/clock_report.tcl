@@ -406,7 +406,7 @@ if {$level eq "bif_top"} {
 
 # The partition's view follows the corner, the SRAMs have one view for all
 set timing_views [lmap view $macro_libs {string map [list _SS.lib _$corner.lib] $view}]
-set layout build/$level/$stage.odb
+set layout [setting LAYOUT build/$level/$stage.odb]
 foreach path [list $layout $spef $sdc {*}$timing_views] {
     if {![file isfile $path]} {
         stop "$path is missing"

@@ -61,3 +61,45 @@ set leaf_reach      30.0
 # ============================================================================
 
 set eco_hold_margin 5.0
+
+# ============================================================================
+# Global-route overflow
+# ============================================================================
+
+# An incremental route prints no table. Its congestion report lists every
+# gcell edge over capacity and is written only when there is one.
+proc congestion_total {file} {
+    set total 0
+    if {[file exists $file]} {
+        set stream [open $file]
+        foreach {-> count} [regexp -all -inline {congestion:(\d+)} [read $stream]] {
+            incr total $count
+        }
+        close $stream
+    }
+    return $total
+}
+
+# ============================================================================
+# Path report
+# ============================================================================
+
+# Worst setup slack at SS and hold slack at FF of one group of endpoints,
+# appended to a table of the ECO's stages. An empty group fails.
+proc report_endpoints {file stage group pins} {
+    if {$pins eq {}} {
+        error "no endpoints in group $group"
+    }
+    set line [list $stage $group]
+    foreach {delay corner} {max SS min FF} {
+        set paths [find_timing_paths -path_delay $delay -to $pins -corner $corner -group_path_count 1]
+        if {$paths eq {}} {
+            error "no $delay path to group $group at $corner"
+        }
+        lappend line [format %.1f [get_property [lindex $paths 0] slack]]
+    }
+    set stream [open $file a]
+    puts $stream [join $line \t]
+    close $stream
+    puts "paths $stage $group: setup SS [lindex $line 2] ps, hold FF [lindex $line 3] ps"
+}

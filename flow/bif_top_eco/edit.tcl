@@ -142,6 +142,14 @@ proc inverted_output {name} {
 # Start of the round
 # ============================================================================
 
+# The code and strobe outputs of 1.1, timed on its own extraction
+file mkdir $eco_results/reports
+set path_table $eco_results/reports/eco_paths.tsv
+file delete $path_table
+read_spef $released/final.spef
+report_endpoints $path_table released mod_code [get_ports {mod_code[*]}]
+report_endpoints $path_table released mod_strobe [get_ports mod_strobe]
+
 remove_fillers
 set record [placement_record]
 set released_nets {}
@@ -618,8 +626,10 @@ check_placement
 # Cells and nets of 1.1 stay as they are, so repair can only size the new
 # cells and buffer the new nets. Every net of 1.1 that a new cell reads
 # gains one short stub, or a single load where it is long.
-foreach inst $released_cells {
-    $inst setDoNotTouch 1
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $created_cells $inst] < 0} {
+        $inst setDoNotTouch 1
+    }
 }
 foreach net [$block getNets] {
     if {![$net isSpecial] && [dict exists $released_nets [$net getName]]} {
@@ -627,7 +637,21 @@ foreach net [$block getNets] {
     }
 }
 
+# The new paths end at the flags and at the low read data registers
+set flag_pins {}
+foreach inst $created_cells {
+    if {[[$inst getMaster] isSequential]} {
+        lappend flag_pins [get_pins -of_objects [get_cells [string map {\\ {}} [$inst getName]]] -filter "direction == input"]
+    }
+}
+set read_pins {}
+for {set bit 0} {$bit < $flag_width} {incr bit} {
+    lappend read_pins [get_pins -of_objects [get_cells [string map {\\ {}} [[register "$rdata_reg\[$bit\]"] getName]]] -filter "name == D"]
+}
+
 estimate_parasitics -placement
+report_endpoints $path_table placed flags [concat {*}$flag_pins]
+report_endpoints $path_table placed read_data [concat {*}$read_pins]
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
@@ -636,13 +660,23 @@ repair_timing -setup {*}$repair_options
 repair_timing -hold -hold_margin $eco_hold_margin {*}$repair_options
 detailed_placement
 check_placement
+estimate_parasitics -placement
+report_endpoints $path_table repaired flags [concat {*}$flag_pins]
+report_endpoints $path_table repaired read_data [concat {*}$read_pins]
 
 foreach inst $released_cells {
     $inst setPlacementStatus PLACED
 }
 
 puts "nets cleared for rerouting: [clear_changed_wires $record]"
+file delete $eco_results/reports/1_edit.congestion
 global_route -end_incremental -congestion_report_file $eco_results/reports/1_edit.congestion
+
+set overflow [congestion_total $eco_results/reports/1_edit.congestion]
+puts "global route overflow after the edit: $overflow"
+set figures [open $eco_results/reports/1_edit.overflow w]
+puts $figures "edit $overflow"
+close $figures
 
 # ============================================================================
 # Results

@@ -29,6 +29,17 @@ global_connect
 check_placement
 check_supplies {VDD VSS}
 
+# Every cell of 1.1 carries dont_touch from the edit stage, so the others
+# are the ECO's, fill aside
+set block [ord::get_db_block]
+set stream [open $eco_results/reports/eco_cells.txt w]
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+        puts $stream [$inst getName]
+    }
+}
+close $stream
+
 # ============================================================================
 # Layout and netlist
 # ============================================================================

@@ -67,6 +67,15 @@ puts "findings on the routed ECO: $findings"
 # Cells and nets of 1.1 carry dont_touch from the edit stage, so the round
 # changes new cells and nets only. The cells of 1.1 are locked while the
 # new ones are legalized.
+# Overflow of the edit's route, and of the route that detailed routing
+# last followed: the round's if it ran, else the edit's own
+set stream [open $eco_results/reports/1_edit.overflow]
+if {![regexp {^edit (\d+)$} [string trim [read $stream]] -> overflow]} {
+    error "no overflow figure from the edit stage"
+}
+close $stream
+set edit_overflow $overflow
+
 if {[eco_total $findings] > 0} {
     set record [placement_record]
     set released_cells {}
@@ -92,12 +101,20 @@ if {[eco_total $findings] > 0} {
         $inst setPlacementStatus PLACED
     }
     puts "nets cleared for rerouting: [clear_changed_wires $record]"
-    global_route -end_incremental
+    file delete $eco_results/reports/2_route.congestion
+    global_route -end_incremental -congestion_report_file $eco_results/reports/2_route.congestion
+    set overflow [congestion_total $eco_results/reports/2_route.congestion]
+    puts "global route overflow after the round: $overflow"
 
     route_changed $eco_results/reports/2_route.drc
     extract_for_timing $eco_results/parasitics/2_route.spef
     puts "findings after the round: [dict merge [eco_findings] [electrical_findings]]"
 }
+
+set figures [open $eco_results/reports/2_route.overflow w]
+puts $figures "edit $edit_overflow"
+puts $figures "routed $overflow"
+close $figures
 
 global_connect
 check_placement
