@@ -36,7 +36,7 @@ ECO_FLOW := flow/bif_top/config.tcl flow/bif_top/constraints.tcl flow/bif_top_ec
 
 edit-bif_top_eco:  $(ECO)/1_edit.odb
 route-bif_top_eco: $(ECO)/2_route.odb
-final-bif_top_eco: $(ECO)/final.gds $(ECO)/pictures/3_final.png
+final-bif_top_eco: $(ECO)/final.gds $(ECO)/pictures/3_final.png $(ECO)/pictures/eco_cells.png
 views-bif_top_eco: $(ECO)/views/bif_top.lef $(ECO)/views/bif_top_SS.lib $(ECO)/views/bif_top_TT.lib \
                    $(ECO)/views/bif_top_FF.lib $(ECO)/final.v $(ECO)/final.spef $(ECO)/final.gds \
                    $(ECO)/views/bif_top_func.sdc $(ECO)/views/bif_top_shift.sdc
@@ -67,11 +67,16 @@ $(ECO)/stamps/gds: FORCE $(ECO)/stamps/final $(BG)/stamps/gds scripts/merge_gds.
 $(ECO)/final.gds: $(ECO)/stamps/gds
 	$(call merge_gds,bif_top,$(ECO),$(SRAM_LEFS) $(BG)/views/beam_group.lef,$(BG)/final.gds)
 
-# The ECO's cells are highlighted
 $(ECO)/pictures/%.png: $(ECO)/%.odb
 	@mkdir -p $(@D)
-	LEVEL=bif_top DEF=$(ECO)/$*.def IMAGE=$@ WIDTH=2400 HIGHLIGHT=$(ECO)/reports/eco_cells.txt \
-	    $(PICTURE) > $(ECO)/logs/picture_$*.log 2>&1
+	LEVEL=bif_top DEF=$(ECO)/$*.def IMAGE=$@ WIDTH=2400 $(PICTURE) > $(ECO)/logs/picture_$*.log 2>&1
+
+# The top with the ECO's cells marked
+$(ECO)/pictures/eco_cells.png: $(ECO)/3_final.odb scripts/highlight_picture.tcl scripts/highlight_picture.py
+	@mkdir -p $(@D)
+	LEVEL=bif_top DEF=$(ECO)/3_final.def HIGHLIGHT=$(ECO)/reports/eco_cells.txt BOXES=$(ECO)/pictures/eco_cells.csv \
+	    openroad -exit scripts/highlight_picture.tcl > $(ECO)/logs/picture_eco_cells.log 2>&1
+	python3 scripts/highlight_picture.py $(ECO)/pictures/eco_cells.csv $@ 4
 
 # ============================================================================
 # Views

@@ -147,8 +147,13 @@ file mkdir $eco_results/reports
 set path_table $eco_results/reports/eco_paths.tsv
 file delete $path_table
 read_spef $released/final.spef
+set read_pins {}
+for {set bit 0} {$bit < $flag_width} {incr bit} {
+    lappend read_pins [get_pins -of_objects [get_cells [string map {\\ {}} [[register "$rdata_reg\[$bit\]"] getName]]] -filter "name == D"]
+}
 report_endpoints $path_table released mod_code [get_ports {mod_code[*]}]
 report_endpoints $path_table released mod_strobe [get_ports mod_strobe]
+report_endpoints $path_table released read_data [concat {*}$read_pins]
 
 remove_fillers
 set record [placement_record]
@@ -637,16 +642,13 @@ foreach net [$block getNets] {
     }
 }
 
-# The new paths end at the flags and at the low read data registers
+# The new paths end at the flags and at the low read data registers, whose
+# D pins keep their names through the edit
 set flag_pins {}
 foreach inst $created_cells {
     if {[[$inst getMaster] isSequential]} {
         lappend flag_pins [get_pins -of_objects [get_cells [string map {\\ {}} [$inst getName]]] -filter "direction == input"]
     }
-}
-set read_pins {}
-for {set bit 0} {$bit < $flag_width} {incr bit} {
-    lappend read_pins [get_pins -of_objects [get_cells [string map {\\ {}} [[register "$rdata_reg\[$bit\]"] getName]]] -filter "name == D"]
 }
 
 estimate_parasitics -placement

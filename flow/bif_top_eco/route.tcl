@@ -116,6 +116,23 @@ puts $figures "edit $edit_overflow"
 puts $figures "routed $overflow"
 close $figures
 
+# The new paths and the code and strobe outputs on the routed wires
+set flag_pins {}
+set read_pins {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![$inst isDoNotTouch] && [[$inst getMaster] isSequential]} {
+        lappend flag_pins {*}[get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    } elseif {[string first "$rdata_reg\[" $name] == 0 && [regexp {^[^\[]*\[(\d+)\]} $name -> bit] && $bit < $flag_width} {
+        lappend read_pins [get_pins -of_objects [get_cells $name] -filter "name == D"]
+    }
+}
+set path_table $eco_results/reports/eco_paths.tsv
+report_endpoints $path_table routed flags $flag_pins
+report_endpoints $path_table routed read_data $read_pins
+report_endpoints $path_table routed mod_code [get_ports {mod_code[*]}]
+report_endpoints $path_table routed mod_strobe [get_ports mod_strobe]
+
 global_connect
 check_placement
 check_antennas -report_file $eco_results/reports/2_route.antenna
