@@ -105,6 +105,16 @@ def lane_bypass(text, name):
 
 def probes(text, suffix, name):
     # State for the helper invariants
+    if name == "line_delay.v":
+        text = one(text, "    input  wire [63:0] ram_rdata_pin\n);",
+                   "    input  wire [63:0] ram_rdata_pin,\n"
+                   "    output wire [157:0] common_state,\n"
+                   "    output wire [193:0] read_state\n);", name)
+        text = text.rstrip()
+        text = text[:-len("endmodule")] + (
+            "    assign common_state = {delay, read_offset, delay_phase, packed_doses, word, ram_write, ram_address,\n"
+            "                           live, window_open, window_start, window_select};\n"
+            "    assign read_state   = {ram_enable, read_ready, next_word, window};\n\nendmodule\n")
     if name == "seam_lane.v":
         text = one(text, "    output reg  [7:0]  blended\n);",
                    "    output reg  [7:0]  blended,\n    output wire [63:0] lane_state\n);", name)
