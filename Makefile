@@ -6,6 +6,7 @@ include tools/tools.mk
 include checks.mk
 include flat.mk
 include tests/mutants/mutants.mk
+include tests/flags/flags.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -338,13 +339,14 @@ ci:
 	signoff run signoff/bif_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/bif_top
 	$(SUBMAKE) eco-sources
 	python3 -m pytest -q $(ECO_SRC)/model
+	$(SUBMAKE) flag-proof flag-proof-open
 	signoff run signoff/bif_top_eco.toml --only lock,design,bench,mutants -j 8 --out $(CI)/bif_top_eco
 	$(SUBMAKE) ci-flow
 	$(SUBMAKE) prove-placed-beam_group
 	$(SUBMAKE) views-beam_group synth-bif_top
 	signoff run signoff/beam_group.toml --early $(BG)/2_place.def --out $(CI)/early_beam_group
 	signoff run signoff/bif_top.toml --early $(TOP)/synth/bif_top.v --out $(CI)/early_bif_top
-	@echo "ci: 12 passed, 0 failed"
+	@echo "ci: 13 passed, 0 failed"
 
 # ============================================================================
 # Sign-off inputs

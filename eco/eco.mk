@@ -112,6 +112,7 @@ $(ECO_SRC)/lists/%.f: $(ECO_SRC)/stamp
 
 checks-bif_top_eco: $(ECO_SRC)/lists/reset.f $(ECO_SRC)/lists/latency.f
 	@failed=""; \
+	$(SUBMAKE) flag-proof flag-proof-open || failed="$$failed flag-proof"; \
 	$(SUBMAKE) -k checks PARTITION_NETLIST=$(BG)/final.v TOP_NETLIST=$(ECO)/final.v \
 	    CHECKS_WORK=$(ECO_CHECKS) RESET_FILES=$(ECO_SRC)/lists/reset.f || failed="$$failed checks"; \
 	$(SUBMAKE) latency-netlist LATENCY_FILES=$(ECO_SRC)/lists/latency.f LATENCY_TOP_NETLIST=$(ECO)/final.v \
