@@ -230,6 +230,234 @@ Offsets        Set taken    PENDING after  Offsets
 The boundary lay between offsets 2 and 3 in every run made, at several
 ``pclk`` phases.
 
+Full-scale flags
+----------------
+
+Revision 1.2 adds ``FULL_SCALE_LOW`` and ``FULL_SCALE_HIGH`` (Lacewing-BIF
+interface and register map, Control and status). The testbench and the
+reference model of the revision are patches to those of release 1.1, applied
+with the RTL patch to a copy of the release 1.1 sources by ``make
+eco-sources``. Every result in this section was taken on that copy.
+
+The scoreboard keeps one flag for each beam. A strobe whose expected code for
+the beam is 1023 sets the flag, and the time of that strobe is kept. A core
+reset clears the flags and a register-port reset leaves them. A clearing
+write is judged separately for each flag written as 1, from the last
+saturating strobe of its beam, as listed below. The setup phase is taken to
+begin one ``pclk`` cycle before the edge at which ``apb_psel`` is first
+sampled high.
+
+===============================================  ===========================
+Last saturating strobe of the beam               Flag after the write
+===============================================  ===========================
+ended before the write's setup phase began       0
+started after the edge at which ``apb_pready``   1
+was sampled high
+any other time                                   0 or 1, taken from the
+                                                 next read
+===============================================  ===========================
+
+Every read of either register is checked against the scoreboard as follows.
+A flag that was certainly set when the read began must read 1, a flag that
+no saturating strobe could have set by the end of the read must read 0, and
+bits 31..16 must read zero. A flag that a strobe sets during the read may
+read either way. Near a core reset, a flag that was set before it may also
+read 0.
+
+The sign-off command allows twelve runs, and all twelve are in use, so the
+flag checks extend existing runs rather than add new ones. Both registers are
+read with the counters at the end of every run. The additions are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 64 18
+
+   * - Run
+     - Added checks
+     - Review cases
+   * - ``+test=workload``
+     - Random doses at the workload's gains never reach full scale, and both
+       registers read 0 after the three sweeps. ``FIGURE codes_per_cycle``
+       is still printed, at 32.
+     - DR-16
+   * - ``+test=gain``
+     - The flags that the gain sweeps set, cleared with bits 31..16 written
+       too. One flag, beam 15 alone at ``BEAM_GAIN`` 4,095. Several flags
+       from one sweep, beams 0, 7 and 15 on buffered shares and 16, 23 and
+       31 on fresh ones. Clears of some flags only (writes of 0x0081,
+       0x8000, 0x0001, 0 and 0xFFFF0000), then flags set again beside the
+       ones that stayed. A code of exactly 1023 without the clamp (beam gain
+       2,054) sets a flag, and 1022 (2,053) does not. Ten sweeps give every
+       beam each code 1023 - 2^k, one bit short of full scale, for k from 0
+       to 9, and no flag may be set. A clearing write swept over a
+       saturating strobe (Clearing write against a saturating strobe).
+     - DR-16, DR-18
+   * - ``+test=registers``
+     - 0x02C and 0x030 are no longer in the list of unmapped addresses. Both
+       registers are read at their reset values and with the counters.
+     - DR-16
+   * - ``+test=core_reset``
+     - A core reset alone in mid-sweep with flags set in both registers.
+       ``FULL_SCALE_LOW`` is read in the first ``pclk`` cycle after the reset
+       ends and ``FULL_SCALE_HIGH`` right after it, and both read 0 again
+       after the register port's window. The same with both resets together,
+       ``FULL_SCALE_HIGH`` read first.
+     - DR-16
+   * - ``+test=apb_reset``
+     - Two register-port resets with flags set in both registers, one
+       register read in the first cycle after each reset ends and the other
+       right after it. The flags are kept.
+     - DR-16
+   * - ``+test=random +seed=1``
+     - The flags of random gains and settings, read at the end of the run.
+     - none
+
+The reference model holds the flags too. A sweep sets the flags of every beam
+that has a code of 1023 in any of its beats, a write clears the flags written
+as 1, and a core reset clears both registers. A single strobe can be given to
+the model with the writes that take effect at the same edge, and the set
+wins. Seven tests were added to the model's hand-worked checks, which now
+number 53, and all pass.
+
+Clearing write against a saturating strobe
+------------------------------------------
+
+Beam 15 or beam 16 is driven to full scale on exactly one beat of a short
+sweep, the beat that carries column 0 after the line delay. The rasterizer
+holds back the column of that beat and releases it so that the strobe comes
+at a chosen offset from the setup edge of a write that clears that flag
+alone, counted in core cycles. The offsets are -20, -17 and -14, every offset
+from -12 to 12, and 16 to 104 in steps of 8, 40 in all, taken in turn with
+beam 16 (bit 0 of ``FULL_SCALE_HIGH``) and beam 15 (bit 15 of
+``FULL_SCALE_LOW``). The other 30 flags are set throughout, so each write
+must leave them. After each trial the register is read and checked as in
+Full-scale flags. The outcomes in the ``gain`` run are listed below.
+
+=========================================  ======  ======  ======
+Strobe against the clearing write          Trials  Read 0  Read 1
+=========================================  ======  ======  ======
+ended before the setup phase began         3       3       0
+in between                                 33      14      19
+started after ``apb_pready``               4       0       4
+=========================================  ======  ======  ======
+
+The last offset that read 0 was 1 and the first that read 1 was 2. The
+``gain`` run was repeated at eight other ``pclk`` phases, from 0.57 to 7.87
+ns, and the boundary lay between offsets 1 and 2 in each.
+
+Bad inputs of the flag checks
+-----------------------------
+
+The new checks were run against the release 1.1 RTL and against copies of
+the patched RTL, none of which is kept. The results are listed below.
+
+==================================  =========================================
+RTL                                 Result
+==================================  =========================================
+release 1.1, without the flags      ``gain``, ``registers``, ``core_reset``,
+                                    ``apb_reset`` and ``random`` end with
+                                    ``BENCH FAIL``, for example ``FULL_SCALE_LOW
+                                    (0x02c) read 0x00000000, flags 0xefff lost
+                                    (set before the read: 0xefff)``
+a write clears every flag of its    ``gain`` ends with ``BENCH FAIL``, first
+register                            error ``FULL_SCALE_LOW after beams 0 and
+                                    7 were cleared (0x02c) read 0x00000000,
+                                    expected 0x00008000``
+flags not cleared by a core reset   ``core_reset`` ends with ``BENCH FAIL``,
+                                    first error ``FULL_SCALE_HIGH right after
+                                    a core reset (0x030) read 0x0000ffff,
+                                    flags 0xffff set without a code of 1023
+                                    (possible: 0x0000)``
+a clear wins over a set at the      all runs pass, and the boundary of
+same edge (``FULL_SCALE_LOW``)      section 3.4 lies between offsets 2 and 3
+==================================  =========================================
+
+The last row is expected. Under the rule of the interface document, a strobe
+that ends at the edge where the clear acts falls between the setup phase and
+``apb_pready``, where either outcome is allowed.
+
+One-bit changes of the flag logic
+---------------------------------
+
+The sign-off command's draw of mutants did not reach the flag logic (see the
+figures below). The flag logic was therefore also given 15 one-bit changes
+by hand, each in a copy of the patched RTL. The ``workload``, ``gain``,
+``registers``, ``core_reset``, ``apb_reset`` and ``random`` runs were made on
+each copy, and all 15 were caught, as listed below.
+
+==========================================================  =================
+Change                                                      Caught by
+==========================================================  =================
+detectors ignore ``mod_strobe``                             ``gain``,
+                                                            ``core_reset``
+beam 5's detector ignores code bit 0                        ``gain``
+beam 20's detector ignores code bit 9                       ``gain``
+beam 31's detector ignores code bit 4                       ``gain``
+beam 12's detector stuck at 0                               four runs
+beam 27's detector stuck at 1                               all six runs
+clear of ``FULL_SCALE_LOW`` stuck at 0                      ``gain``
+clear of ``FULL_SCALE_HIGH`` stuck at 1                     ``gain``,
+                                                            ``registers``,
+                                                            ``random``
+bit 9 of the low clear mask stuck at 0                      ``gain``
+bit 12 of the high clear mask stuck at 1                    ``gain``
+set of beam 3 stuck at 0                                    four runs
+``FULL_SCALE_HIGH`` not reset                               ``core_reset``
+read data bit 6 of ``FULL_SCALE_LOW`` stuck at 1            five runs
+read data bit 14 of ``FULL_SCALE_HIGH`` stuck at 0          four runs
+address of ``FULL_SCALE_HIGH`` with bit 0 inverted (0x034)  five runs
+==========================================================  =================
+
+The three changes to single detector inputs are caught only by the sweeps
+one bit short of full scale.
+
+Full-scale flag proof
+---------------------
+
+The testbench cannot tell from the ports whether a flag that a beat sets and
+a write clears at the same clock edge stays set, as Lacewing-BIF interface
+and register map, Control and status, requires. A copy of the RTL in which
+the clear wins passes every bench run, so the rule is proved on
+``reg_block`` of revision 1.2 instead. A checker written from the interface
+document is bound into the module, and all inputs of ``reg_block`` are left
+free, ``full_scale`` included. At every rising edge with ``rst_n`` high the
+checker requires each flag of ``FULL_SCALE_LOW`` (bit b for beam b) and of
+``FULL_SCALE_HIGH`` (bit b - 16) to become the old flag, cleared where the
+write to the register at the edge wrote a 1, and then set where the beam's
+``full_scale`` bit was high. At an edge with ``rst_n`` low both registers
+must become zero. After a read of either register, ``access_rdata`` bits
+27..16 must be zero. The clock gates use the behavioural cell model of the
+reset bench, and the flip-flops and the gate latches are modelled on half
+clock periods, so the gated registers load only where their gate is open.
+
+The proof ran in Yosys with yosys-smtbmc and Z3 as a k-induction, with a
+base case of 8 half periods and a limit of 40 s for each step. It holds for
+every state and every input sequence. It was also run on three bad inputs,
+each a patch of ``reg_block`` that must fail. The results are listed below.
+
+============  ===================================  =========  ==========================================
+Case          Change                               Outcome    Failure
+============  ===================================  =========  ==========================================
+rule          none                                 proved     induction of 2 steps, 5.4 s
+clear_wins    clear wins over a beat at one edge   failed     ``high_rule`` in step 3, bit 3 of
+                                                              ``FULL_SCALE_HIGH`` reads 0 after an
+                                                              edge with clear 1 and beat 1, 1.1 s
+reset_kept    reset leaves the flags               failed     ``low_reset`` and ``high_reset`` in step
+                                                              3, ``FULL_SCALE_LOW`` reads 0x8000 after
+                                                              an edge with ``rst_n`` low, 1.2 s
+read_upper    flags of the other register read in  failed     ``read_upper`` in step 3, bits 27..16
+              bits 27..16                                     read 0x080, 2.0 s
+============  ===================================  =========  ==========================================
+
+``make flag-proof`` repeats the proof and fails unless it is proved.
+``make flag-proof-open`` runs the bad inputs and fails unless each of them
+fails on its own assertion. A missing tool or source, a patch that does not
+apply, a time-out or an induction that does not close counts as a failure.
+Bits 31..28 of the read data are added by the APB bridge and are not part of
+this proof. The full-scale detectors in ``egress`` and the outcome of a write
+near a saturating strobe at the ports are not covered by it either.
+
 Sign-off checks
 ===============
 
@@ -311,8 +539,8 @@ top    90          gain former of ``u_group0`` never reset      survives, no out
                                                                 equal
 top    93          ``product_valid`` of ``u_group0`` resets     survives, no output differs, proved
                    to 1                                         equal
-top    95          line delay of beam 12 reads at every phase   survives, no output differs, proof
-                                                                undecided
+top    95          line delay of beam 12 reads at every phase   survives, no output differs, proved
+                                                                equal
 top    101         seam lanes of ``u_group3`` never reset       survives, no output differs, proved
                                                                 equal
 top    105         ``beat_first`` of ``u_group2`` resets to 1   survives, no output differs, proved
@@ -349,8 +577,10 @@ the sequences that Lacewing-BIF interface and register map, Partition ports,
 allows: one ``fct_load`` for each sweep, at least 8 cycles before its first
 beat and at least 32 cycles after the one before, a first beat after each
 reset that carries ``grp_first``, and no beat or ``fct_load`` while the
-partition is in reset. The proofs ran in ABC's ``dprove`` under Yosys, top 95
-in ABC's ``pdr``, each with a limit of 1,200 s. The copies are made again
+partition is in reset. The proofs ran in ABC's ``dprove`` under Yosys, each
+with a limit of 1,200 s. Top 95 ran as a k-induction in ``yosys-smtbmc`` with
+Z3 under the same limit, with the SRAM's words kept as an array that may hold
+any contents at the start. The copies are made again
 from the RTL and the testbench as committed by the make targets below, which
 stay outside continuous integration. ``make mutant-pairs`` repeats the 26
 runs of each mutant beside the RTL and fails if any run fails to build or
@@ -372,8 +602,8 @@ top 101, part. 95  ``beat_control``,                the blended doses where     
                    ``seam_blend``                   ``gain_valid`` loads them
 part. 25           ``beat_control``,                the blended doses where             partition   equal, 283 s
                    ``seam_blend``                   ``gain_valid`` loads them           and gap
-top 95             ``beat_control``, one            delayed dose, ramp start and        partition   undecided at
-                   ``line_delay`` and its SRAM      SRAM write pins                                 1,200 s
+top 95             ``beat_control``, one            delayed dose, ramp start and        partition   equal, 1 s
+                   ``line_delay`` and its SRAM      SRAM write pins
 =================  ===============================  ==================================  ==========  ============
 
 The gains and the blended doses reach the codes only through the gain
@@ -385,6 +615,15 @@ keeps the proof exact without the SRAMs' contents. Top 95 changes the reads,
 so its proof keeps the words in one SRAM written through the committed
 side's pins, read by each side through its own port, and compares the write
 pins of the two sides.
+
+The proof of top 95 keeps the line delay at full size. The SRAM holds its 256
+words of 64 bits as an array of the solver, so no data width or depth was
+narrowed and no argument from a smaller copy is needed. Each side's read data
+is the addressed word in the cycle after a read and is free in every other
+cycle, which is a superset of the SRAM model's behaviour because the line
+delay takes read data only in that cycle. The stagger passes through the clamp
+to 2,000 of Lacewing-BIF interface and register map, Partition registers,
+before it reaches both sides.
 
 The plain proofs of top 90 and of top 101 with part. 95 ended undecided at
 1,200 s. Both were then proved by induction (ABC's ``ind``, with the first
@@ -399,6 +638,31 @@ stage, and 5 + k for the next gain of beam k), the gains agree from the
 first switch since a reset, and no beat reaches the gain stage before it.
 The induction closed after 2 cycles for the seam lanes and after 14 for the
 gain former, and ``bmc3`` found no failure in the first 12 and 16 cycles.
+
+The plain proof of top 95 in ABC's ``pdr`` ended undecided at 1,200 s. It was
+then proved by induction in ``yosys-smtbmc`` with a helper invariant that ties
+the reads to the beat phase, proved along with the outputs. Every register
+that the mutation leaves alone agrees between the two sides. The read flag of
+a block is set exactly from its phase-4 beat to the next block start. In that
+time no word is written, every read in flight on either side is at the block's
+read address and returns the word held there, and once the committed side's
+read has landed both sides' next words hold that word. A window half agrees if
+it was shifted in after such a landed read, or before the first beat. Both
+halves agree from the 9th and the 17th beat of a sweep on, and whenever the
+output is open. Before the first beat or reset the delay is zero and nothing
+has been read, and from then on the delay lies between 16 and 2,016. The
+induction closed after 3 steps, and the base case found no failure in the
+first 8 cycles (1 s in all). Leaving out any one of the six groups of terms
+above makes the induction fail at every length up to 12 steps.
+
+The mutant is equal because the read address of a block does not change from
+its first beat to its last, and the write issued at a block start lands
+before any read of that block, so the mutant's extra reads return the same
+word as the read at phase 4.
+The word of a block whose phase-4 read never happened, because a first beat or
+a reset cut the block short, differs between the two sides. It is shifted into
+the window at the next block start and out again 16 beats later, and the
+output opens no earlier than 16 beats after the sweep's first beat.
 
 Part. 25 is not equal under the partition's rules alone. The proof without
 the gap rule found a sequence of 45 cycles in which a beat enters the
@@ -415,15 +679,20 @@ The proofs were also run on bad inputs. Without the partition's rules, the
 gain proof of top 90 found a difference within 7 cycles, with a sequence
 that those rules forbid, and the sequencer proof failed within 5 cycles when
 beats could land without ``rin_ready``. Both failures repeat with the
-committed kit. The line-delay proof of top 95 without the rules found a
-difference within 16 cycles with an earlier copy of its miter, which had
-one input more. With the committed miter that bad input ended undecided at
-1,201 s, and a bounded check found no difference through 15 cycles, so
-``make mutant-proofs-open`` fails on it. It is listed as a miss, and the
-line-delay proof has not been seen to fail on a bad input in its committed
-form.
+committed kit. The line-delay proof of top 95 failed on two bad inputs with the committed
+miter and without the helper invariant. Without the partition's rules it
+found a difference in frame 6 (within 1 s). Beats arrive before any reset or
+first beat, while the delay still holds zero from the start, so the first
+beat already opens the output. The mutant's read at the next beat puts an
+SRAM word into its next word, the following first beat shifts that word into
+the window, and the delayed dose shows it while the committed side shows
+zero. Under the rules but without the stagger clamp it found a difference in
+frame 23 (76 to 89 s). A stagger of 2,033 wraps the 11-bit delay to 1, so
+the output opens at the sweep's second beat and shows the word that the
+sweep's first beat shifted in. The mutant had read that word in a sweep cut
+short by a reset, before its phase-4 beat, and the committed RTL had not.
+Both failures repeat with ``make mutant-proofs-open``.
 
-The undecided proof of top 95 is a miss, and top 95 stays listed as open.
 The sign-off command counts all seven as survivors, because its own proof
 takes no input rules. Top 105 had earlier been given to the equivalence checker of
 the tools folder (target ``prove-mutant``, ``MUTANT=top-105``), which ended
@@ -434,6 +703,40 @@ low sum, was proved equivalent by the command in the draw made before the
 pass buffer's RTL last changed. Its proof did not finish within the
 command's limit in the two runs since, although the gain former did not
 change.
+
+Revision 1.2 figures
+--------------------
+
+The figures of the sign-off command on the patched sources are listed below.
+
+===================================  ================================
+Figure                               ``bif_top``, revision 1.2
+===================================  ================================
+bench runs passed                    12 of 12
+simulation of the twelve runs        14.6 s and 17.8 s in two runs
+``codes_per_cycle``                  32
+line coverage                        99.4%
+branch coverage                      99.1%
+mutants, all                         30 of 30 (3 proved equal, 1 set
+                                     aside)
+mutants, control                     15 of 20
+mutants drawn in the flag logic      none
+===================================  ================================
+
+The survivors are top 90, 93, 95, 101 and 105, all in the partitions, which
+revision 1.2 does not change. They are the survivors of section 4.1 with the
+same numbers. Top 10 was proved equal by the command in this draw. A second
+draw (``--seed 2``) caught 30 of 30 and 17 of 20. It drew one mutant in the
+flag logic, bit 6 of beam 8's detector input inverted (all draw, number 15),
+and ``apb_reset`` caught it. Its survivors were 95 (``seam_reset`` of
+``u_group2`` stuck low), 97 (``read_clear`` of the APB bridge stuck high in
+the enable of the read-data gate) and 109 (``window_valid`` of ``u_group2``
+without its reset). None of them lies in the flag logic, and they were not
+followed up.
+
+The release 1.1 testbench, unchanged, still passes all twelve runs on the
+release 1.1 RTL with the release 1.1 sign-off configuration, in 13.6 s of
+simulation.
 
 Left unchecked
 --------------
@@ -449,7 +752,21 @@ The following are not checked by the testbench:
 * the APB monitor against a bridge that fails with a legal master. The
   failing bridge of section 3.1 is a copy that is not kept, and it fails only
   with the setup phase stretched.
-* top 95 of section 4.1, whose proof ended undecided.
+* that a set wins over a clear at the same edge, which the ports cannot
+  show, since they do not tell the core cycle in which a write acts. A copy
+  of the RTL in which the clear wins passes every run (section 3.5). The
+  rule is proved on ``reg_block`` instead (section 3.7).
+* register-port resets with saturating strobes still running. Those of the
+  ``apb_reset`` run fall after the sweeps have ended, so a flag lost in such
+  a reset could be set again before the read.
+* a clearing write of a flag register during a core reset or in the
+  register port's window after one. No run writes the flag registers there.
+* the survivors of a second draw of mutants on revision 1.2 (``--seed 2``),
+  top 97 (``read_clear`` of the APB bridge stuck high in the enable of the
+  read-data gate) and top 109 (``window_valid`` of ``u_group2`` without its
+  reset). Neither lies in the flag logic, and neither was followed up. The
+  sign-off command's own draw, which the sign-off record holds, does not
+  contain them.
 
 Project scripts
 ===============
@@ -504,6 +821,14 @@ listed below.
        the placed design and the flow's settings.
      - as specified
      - DR-1, DR-5, DR-6
+   * - full-scale flag proof
+     - The flag rule of revision 1.2 on ``reg_block``, and three bad inputs
+       that must fail (section 3.7).
+     - proved
+     - DR-16, DR-18
+
+Revision 1.2 is checked by the same scripts on its top with the 1.1
+partition, and its RTL runs take the patched copy (make checks-bif_top_eco).
 
 The benches of the scan shift, four-state reset and pass-buffer latency
 simulations print their verdict and end in ``$fatal`` on a failure, so that
@@ -524,6 +849,9 @@ Each landing runs the checks below, which aim at 20 minutes in total:
 * the command's early check on each level, on its placed layout or else its
   synthesized netlist
 * the floorplan rules script
+* for revision 1.2, the patched copy's model tests, the full-scale flag
+  proof and its bad inputs, and the sign-off command's lock, design, bench
+  and mutant checks on the patched sources
 
 The full sign-off runs outside CI. It rebuilds each level from a clean
 checkout to GDS and runs the command and the project's scripts. The design is
