@@ -455,3 +455,9 @@ nets of 1.1 that gain a pin                                   about 380
 Total                                              about 400  about 750
 Bound in the sign-off configuration                800        1,500
 =================================================  =========  ============
+
+The ECO added 315 cells and rerouted 738 nets, moved, resized and removed no
+cell of 1.1, and routed with no overflow and no violation (run 015). The
+code and strobe outputs kept over 140 ps of setup slack at SS, 10 and 13 ps
+less than in 1.1, because the strobe's inverter and the code nets' stubs
+load their drivers more than planned.

@@ -26,3 +26,7 @@ bif_top,setup_slack_ns,0.041455
 bif_top,synth_cells,13275
 bif_top,timed_endpoints,22710
 bif_top,wire_length_um,331110
+bif_top_eco,hold_slack_ns,0.005965
+bif_top_eco,period_ns,0.941
+bif_top_eco,setup_slack_ns,0.040065
+bif_top_eco,wire_length_um,342695
