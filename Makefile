@@ -405,11 +405,12 @@ signoff-1.2: final-bif_top_eco views-bif_top_eco signoff/bif_top.feeds.toml
 # ============================================================================
 
 # The checks write their records under build/records and leave the checkout
-# as it was. This target copies them into the documents, and refuses a
-# missing record or one that names a commit with local changes, since the
-# record must name the commit of its inputs.
-RECORDS := $(CLOCK_TABLE):doc/clocks.rst $(LATENCY_TABLE):doc/latency.rst \
-           $(FLAT_SUMMARY):runs/flat_timing.rst
+# as it was. This target copies those of the released revision, 1.2, into
+# the documents, and refuses a missing record or one that names a commit
+# with local changes, since the record must name the commit of its inputs.
+RECORDS := build/records/revision_1.2/clocks.rst:doc/clocks.rst \
+           build/records/revision_1.2/latency.rst:doc/latency.rst \
+           build/records/revision_1.2/flat_timing.rst:runs/flat_timing.rst
 
 records:
 	@for pair in $(RECORDS); do \

@@ -10,35 +10,54 @@ seam lines are blended and each dose is scaled by a per-facet gain. It is
 built in ASAP7 at 941 ps (1.0625 GHz) as one top level, `bif_top`, with four
 placed copies of the hardened partition `beam_group`, and 40 SRAM macros.
 
+Revision 1.2 adds two registers, `FULL_SCALE_LOW` and `FULL_SCALE_HIGH`,
+which flag every beam whose code reached 1023 on a strobe, so that
+calibration can find the beams that saturate the modulator. It was made as
+a functional ECO on the routed and signed-off top of release 1.1: the 1.1
+RTL and flow scripts are unchanged, the RTL, model and testbench changes are
+patches in `eco/` applied to a copy, and the partitions keep their 1.1
+layout and views.
+
 ![bif_top routed, release run](doc/images/bif_top_final.png)
 
 *bif_top routed (release run of version 1.1): the four partitions at the corners, the eight
 pass-buffer banks in the center column around the splitter and crossbar,
 the ingress band on the west edge and the egress band on the east edge.*
 
-Version 1.1, commit `4889b46`. **The design is signed off:** the release
-run, one `make signoff` from a clean clone of commit `4889b46`, gave
-SIGNOFF PASS at the partition `beam_group` and at the top `bif_top`, and
-every project check passed ("make signoff: every step passed", 56 minutes).
-`signoff run --release` passes at both levels on the same build. The figures below come from that run; the release
-record is [doc/release.rst](doc/release.rst).
+![ECO cells of revision 1.2](doc/images/bif_top_eco_cells.png)
+
+*The top of revision 1.2 (run 015): cells of 1.1 in blue, the 315 cells of
+the ECO in red, with the detectors in the east band and the flags at the
+mouth of the east channel.*
+
+Version 1.2, release candidate. Revision 1.2 is the top `bif_top_eco` (the
+ECO'd `bif_top`) on the 1.1 partition `beam_group`. In the working build of
+commit `d19a37b`, the sign-off command gave SIGNOFF PASS at `beam_group`,
+at `bif_top` of 1.1 and at the ECO'd top, and every project check passed on
+the ECO'd revision. The release run, one `make signoff` from a clean clone
+of the release commit, has not been made yet. Release 1.1 (commit
+`4889b46`) stays signed off; its record is in
+[doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured, revision 1.2 | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 941 ps | no negative slack | partition +50.3 ps, top +41.5 ps, flat +29.0 ps | release run |
-| Hold at SS and FF | no negative slack | partition +5.8 ps, top +6.0 ps, flat +2.7 ps | release run |
-| SLVT share | at most 32% of cells at each level | partition 3.0%, top 1.6% | release run (`make checks`) |
+| Setup at SS, 5% OCV, 941 ps | no negative slack | partition +50.3 ps, ECO'd top +40.1 ps (1.1 top +41.5 ps), flat +28.9 ps | working build, run 015 |
+| Hold at SS and FF | no negative slack | partition +5.8 ps, ECO'd top +6.0 ps, flat +3.1 ps | working build, run 015 |
+| SLVT share | at most 32% of cells at each level | partition 3.0%, ECO'd top 1.8% | working build (`make checks-bif_top_eco`) |
 | Partition utilization at RTL freeze | 54% | 54.6% placed at freeze | pl-2 |
-| Plain channels between partitions | at most 12 um | 11.868 um | release run (`make check-floorplan`) |
-| Static IR drop | within 3% per rail: top 2.5%, partition 0.5% | partition 0.26% (VDD) and 0.23% (VSS); top 1.79% and 2.06%; 2.05% and 2.29% summed | release run (`make ir-split`) |
-| Pass-buffer latency, every bank to every partition | at most 7 cycles | 7 cycles for all 32 pairs, RTL and final netlists | release run, [doc/latency.rst](doc/latency.rst) |
-| One set of partition port budgets in all four placements, flat timing | holds | every class positive in func and shift at SS and FF, every driven net annotated | release run |
-| Throughput | 32 codes a cycle | 32.00 (`bench_codes_per_cycle`) | release run |
-| Size | about 116,000 placed cells (planned 16,000 a partition and 16,000 at the top since the first synthesis) | 91,618 placed cells: partition 18,492 x 4, top 17,650 | release run |
-| Global route before detailed routing | no overflow | partition 0, top 0 | release run (`make check-overflow`) |
-| Liberty views against flat timing | within 10 ps | both levels within 1.4 ps at SS, FF and TT | release run (`make liberty-check`) |
+| Plain channels between partitions | at most 12 um | 11.868 um | working build |
+| Static IR drop | within 3% per rail: top 2.5%, partition 0.5% | partition 0.26% (VDD) and 0.23% (VSS); ECO'd top 1.79% and 2.06%; 2.05% and 2.29% summed | working build |
+| Pass-buffer latency, every bank to every partition | at most 7 cycles | 7 cycles for all 32 pairs, patched RTL and final netlists | working build, [doc/latency.rst](doc/latency.rst) |
+| One set of partition port budgets in all four placements, flat timing | holds | every class positive in func and shift at SS and FF, every driven net annotated | working build |
+| Throughput | 32 codes a cycle | 32.00 (`bench_codes_per_cycle`) | working build |
+| Size | about 116,000 placed cells (planned 16,000 a partition and 16,000 at the top since the first synthesis) | 91,933 placed cells: partition 18,492 x 4, ECO'd top 17,965 | working build |
+| Global route before detailed routing | no overflow | partition 0, 1.1 top 0, ECO 0 | working build |
+| Liberty views against flat timing | within 10 ps | partition within 1.4 ps (1.1), ECO'd top within 1.41 ps at SS, FF and TT | working build |
+| ECO cells added | at most 800 (twice the plan's estimate) | 315 | run 015 |
+| ECO nets rerouted | at most 1,500 (twice the plan's estimate) | 738 | run 015 |
+| ECO frozen layout | ports, pins, pin order, outline and placement of 1.1 | kept; no cell of 1.1 moved, resized or removed | run 015 |
 
 Figures that rest on the kit's fakeram SRAM views (SRAM paths, macro power,
 IR drop) are estimates, since those views come from an abstract model with a
@@ -68,51 +87,73 @@ goals in the locked limits:
 Closed:
 - the specification, interface and register map, review table, verification
   plan, integration notes and clock report in [doc/](doc/), and the
-  reference model in [model/](model/);
+  reference model in [model/](model/), with the full-scale flags of
+  revision 1.2 and review cases DR-16 to DR-18;
 - the RTL of both levels and its testbench, with mutants and coverage over
-  their bars at both levels;
+  their bars at both levels, and the revision 1.2 patches of RTL, model and
+  testbench in [eco/](eco/), benched on the patched copy in CI;
 - constraints by level and mode, synthesis, floorplans, power grids, scan,
-  clock trees, routing, the ECO stage, GDS and the hand-off views of both
-  levels (`make views`);
-- sign-off of `beam_group` and of `bif_top` (SIGNOFF PASS in the release
-  run);
-- the project's own checks: scan shift through every chain, four-state
-  reset, SLVT share, floorplan rules, pass-buffer latency on RTL and final
-  netlists, flat timing with every driven net annotated, the IR split, the
-  LEF abstracts against their layouts, the Liberty views of both levels
-  against flat timing, the SRAM clock leads against their windows, and no
-  global-route overflow at either level (runs 013 and 014).
+  clock trees, routing, the ECO stage, GDS and the hand-off views;
+- the full-scale flag ECO on the routed 1.1 top (run 015): 315 cells added
+  and 738 nets rerouted, no cell of 1.1 moved, its gates proved equal to
+  the patched RTL by the sign-off command's equivalence check;
+- sign-off of `beam_group`, of `bif_top` of 1.1 and of the ECO'd top
+  (SIGNOFF PASS in the working build);
+- the project's own checks on the ECO'd revision with the 1.1 partition:
+  scan shift through every chain, four-state reset, SLVT share, floorplan
+  rules, pass-buffer latency on the patched RTL and final netlists, flat
+  timing with every driven net annotated, the IR split, the LEF abstract
+  against its layout, the Liberty views against flat timing, the SRAM clock
+  leads against their windows, and no global-route overflow;
+- the proof of the flag rule on the register block, with its bad inputs,
+  and the proof of top mutant 95, which is now equal (the seven survivors of
+  1.1 change no output and are proved equal, some under the partition's
+  port rules, [doc/verification.rst](doc/verification.rst)).
 
 Open:
-- top mutant 95 (the line delay of beam 12 reads at every phase) changes
-  no output in any bench run, and its proof ended undecided; the other six
-  survivors change no output either and were proved equal, some under the
-  partition's port rules ([doc/verification.rst](doc/verification.rst)).
-  The sign-off command counts all seven as survivors.
+- the release run of version 1.2, one `make signoff` from a clean clone of
+  the release commit.
+- The sign-off command still counts the seven survivors of 1.1 as
+  survivors, within its bars. A second draw of mutants on revision 1.2
+  (`--seed 2`) left top 97 and 109, outside the flag logic, which were not
+  followed up.
+- The ECO cost the code and strobe outputs 10 and 13 ps of their setup
+  slack (over 140 ps remain) and raised the port skew from 27.7 to 29.1 ps
+  at FF (limit 47.05 ps), more than the plan expected (run 015).
 
 ## Building and testing
 
 The test command is `make ci`; `.ci/run` installs what the machine lacks
 and calls it. It runs the model's tests and the latency measurement, the
 sign-off command's lock, design, bench, coverage and mutant checks at both
-levels, the partition through placement with its floorplan check and the
-equivalence of its placed netlist, and the early sign-off of both levels.
+levels, the patched copy of revision 1.2 with its model tests, the flag
+proof and its bad inputs, and the sign-off command's lock, design, bench and
+mutant checks on it, the partition through placement with its floorplan
+check and the equivalence of its placed netlist, and the early sign-off of
+both levels.
 
-`make signoff` rebuilds both levels from the sources to GDS, runs the
-sign-off command at both levels and the project's own checks, and fails if
-any of them fails; `make -n signoff` only prints the steps. `make views`
-builds the hand-off views of both levels (GDS, LEF, Liberty at SS, FF and
-TT, netlist, SPEF, SDC for func and shift). Other targets:
-`make final-beam_group`, `make final-bif_top`, `make checks`,
-`make flat-timing`, `make liberty-check`, `make latency-netlist`,
-`make clock-reports`, `make pictures`. The checks write their generated
-records (latency table, clock report, flat-timing summary) under
-`build/records`, and `make records` copies them into `doc/` and `runs/`,
-refusing any that names a commit with local changes. `make mutant-pairs`
-and `make mutant-proofs` repeat the simulations and proofs of the mutant
-survivors outside CI. A stage runs again
-when the content of its inputs changes, and two runs at the pinned thread count give the
-same layout (run 011). Build results go to `build/`.
+`make signoff` rebuilds revision 1.1 from the sources to GDS and signs it
+off at both levels with the project's checks, then builds the ECO on the
+1.1 top, signs it off and runs the project's checks on revision 1.2; each
+line of its log names the revision it belongs to, and the target fails if
+any step failed. `make signoff-1.1` builds and signs off release 1.1 alone,
+and `make signoff-1.2` the ECO on an existing 1.1 build (it needs the
+partition's sign-off run of 1.1). `make -n signoff` only prints the steps.
+`make views` builds the hand-off views of the released revision, the 1.1
+partition and the ECO'd top (GDS, LEF, Liberty at SS, FF and TT, netlist,
+SPEF, SDC for func and shift), and `make views-1.1` those of release 1.1.
+Other targets: `make final-beam_group`, `make final-bif_top`,
+`make final-bif_top_eco`, `make eco-sources`, `make checks`,
+`make checks-bif_top_eco`, `make flat-timing`, `make liberty-check`,
+`make latency-netlist`, `make clock-reports`, `make pictures`,
+`make flag-proof`. The checks write their generated records (latency table,
+clock report, flat-timing summary) under `build/records`, and `make
+records` copies those of revision 1.2 into `doc/` and `runs/`, refusing any
+that names a commit with local changes. `make mutant-pairs` and `make
+mutant-proofs` repeat the simulations and proofs of the mutant survivors
+outside CI. A stage runs again when the content of its inputs changes, and
+two runs at the pinned thread count give the same layout (run 011). Build
+results go to `build/`.
 
 ## Tools
 
@@ -131,11 +172,12 @@ sign-off command runs the benches in; KLayout for the GDS merge; and Python
 | `tb/` | top-level testbench and the SRAM models |
 | `model/` | reference model and its tests |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, final and view stages by level |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, final and view stages by level, and the full-scale flag ECO (`flow/bif_top_eco`) |
 | `scripts/` | floorplan, scan, SLVT, latency, flat timing, Liberty, LEF, clock and IR checks, GDS merge, pictures |
-| `tests/` | scan, reset and latency benches, the mutant survivor pairs and proofs |
+| `tests/` | scan, reset and latency benches, the mutant survivor pairs and proofs, the full-scale flag proof |
+| `eco/` | revision 1.2: RTL, model and testbench patches, and the make rules of the ECO |
 | `signoff/` | sign-off configuration, locked limits, feed points, pending items |
-| `designs/` | design files of both levels for the sign-off command |
+| `designs/` | design files of both levels and of revision 1.2 for the sign-off command |
 | `doc/` | specification, interface, review, verification, integration, clock report, latency table, release record |
 | `runs/` | run table, run records, recorded sign-off figures, flat timing |
 | `tools/` | everything that names the team's tools |
