@@ -26,7 +26,17 @@ bif_top,setup_slack_ns,0.041455
 bif_top,synth_cells,13275
 bif_top,timed_endpoints,22710
 bif_top,wire_length_um,331110
+bif_top_eco,bench_codes_per_cycle,32
+bif_top_eco,cell_area_um2,2960.21
+bif_top_eco,core_area_um2,77392
+bif_top_eco,die_area_um2,77392
+bif_top_eco,excepted_endpoints,2556
+bif_top_eco,exceptions,14
 bif_top_eco,hold_slack_ns,0.005965
+bif_top_eco,max_delays_ns,0.941
 bif_top_eco,period_ns,0.941
+bif_top_eco,power_mw,278.875
 bif_top_eco,setup_slack_ns,0.040065
+bif_top_eco,synth_cells,13432
+bif_top_eco,timed_endpoints,22838
 bif_top_eco,wire_length_um,342695
