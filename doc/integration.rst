@@ -337,38 +337,38 @@ checked again against these rules.
 Flat timing
 ===========
 
-The top was timed flat with the final netlists and extracted parasitics of
-both levels, each partition copy under its own instance path, in func and
-shift at SS and FF, by make flat-timing in the release run of commit
-4889b46. The full reports and the worst path of each class are in
-Lacewing-BIF flat timing, and every class passes. The worst slack through
-each partition port group and placement is listed below in ps, as setup at
-SS and hold at FF in func mode. The scan outputs keep at least 25.6 ps
-of hold.
+The top of revision 1.2 was timed flat with the final netlists and
+extracted parasitics of both levels, each partition copy under its own
+instance path, in func and shift at SS and FF, by make flat-timing in the
+release run of commit 49a2193. The full reports and the worst path of each
+class are in Lacewing-BIF flat timing, and every class passes. The worst
+slack through each partition port group and placement is listed below in
+ps, as setup at SS and hold at FF in func mode. The scan outputs keep at
+least 25.6 ps of hold.
 
 ===========  =========  ===============  ===============  ===============  ===============
 Group        Direction  u_group0         u_group1         u_group2         u_group3
 ===========  =========  ===============  ===============  ===============  ===============
-cfg_addr     input      367.2 / 100.2    368.6 / 97.7     367.7 / 102.3    368.5 / 103.4
-cfg_read     input      591.5 / 72.8     598.8 / 69.7     636.6 / 60.5     647.9 / 57.9
-cfg_wdata    input      456.0 / 86.4     457.6 / 84.8     480.6 / 73.8     480.0 / 74.2
-cfg_write    input      598.4 / 71.5     548.1 / 92.6     633.4 / 62.6     656.0 / 55.5
-fct_gain     input      424.7 / 110.4    420.5 / 108.4    503.1 / 68.3     498.4 / 71.2
-fct_load     input      508.9 / 107.5    506.0 / 110.2    581.5 / 82.8     603.2 / 75.7
-grp_data     input      597.2 / 43.6     584.5 / 45.0     573.4 / 48.0     574.7 / 46.1
-grp_first    input      664.1 / 43.1     629.6 / 63.3     643.2 / 58.5     640.3 / 59.0
-grp_seam     input      542.7 / 95.9     568.9 / 82.5     633.8 / 59.6     637.7 / 60.3
-grp_valid    input      632.7 / 55.4     670.0 / 46.6     646.2 / 57.1     645.8 / 56.7
-rst_n        input      326.1 / 174.1    331.1 / 175.3    396.1 / 149.0    396.2 / 147.3
-cfg_rdata    output     483.4 / 62.0     493.8 / 66.0     459.1 / 67.3     484.6 / 62.8
-code_data    output     410.2 / 102.0    456.6 / 48.0     668.4 / 18.6     562.7 / 29.6
-code_strobe  output     420.0 / 99.1     358.9 / 212.6    568.5 / 116.6    548.6 / 123.0
+cfg_addr     input      366.2 / 100.8    367.7 / 98.4     362.0 / 103.3    362.9 / 104.4
+cfg_read     input      590.8 / 73.1     598.0 / 70.0     628.7 / 63.8     636.5 / 63.1
+cfg_wdata    input      453.9 / 87.2     455.5 / 85.6     480.0 / 74.6     479.4 / 75.0
+cfg_write    input      597.7 / 71.8     547.3 / 93.0     622.8 / 66.9     644.6 / 60.6
+fct_gain     input      422.4 / 110.9    418.2 / 108.9    501.0 / 69.5     497.6 / 71.9
+fct_load     input      508.5 / 107.8    505.5 / 110.5    581.3 / 82.9     602.5 / 76.0
+grp_data     input      597.2 / 43.6     584.5 / 45.0     573.1 / 48.2     574.5 / 46.3
+grp_first    input      663.6 / 43.3     629.6 / 63.3     643.0 / 58.6     639.4 / 59.4
+grp_seam     input      530.2 / 100.7    556.5 / 87.4     633.5 / 59.8     637.3 / 60.4
+grp_valid    input      632.3 / 55.7     670.0 / 46.6     645.9 / 57.3     644.9 / 57.0
+rst_n        input      324.3 / 175.2    328.9 / 176.6    394.4 / 150.0    393.7 / 148.7
+cfg_rdata    output     458.5 / 74.2     461.5 / 76.8     431.8 / 78.7     459.7 / 76.2
+code_data    output     398.3 / 102.2    456.9 / 46.9     664.4 / 18.6     561.7 / 32.8
+code_strobe  output     420.1 / 98.6     356.8 / 213.4    568.0 / 116.8    546.5 / 123.8
 ===========  =========  ===============  ===============  ===============  ===============
 
-The worst setup slack of the flat hierarchy is +18.7 ps, on the ingress at
-SS, and the worst hold slack +3.5 ps, from ``apb_paddr[2]`` at FF. Every
-partition port group keeps at least 341 ps of setup and 34.1 ps of hold in
-every placement, so the one set of budgets holds in all four.
+The worst setup slack of the flat hierarchy is +28.9 ps, on the ingress at
+SS, and the worst hold slack +3.1 ps, from ``apb_paddr[3]`` at FF in shift
+mode. Every partition port group keeps at least 324 ps of setup and 18.6 ps
+of hold in every placement, so the one set of budgets holds in all four.
 
 Registers
 =========

@@ -738,6 +738,10 @@ The release 1.1 testbench, unchanged, still passes all twelve runs on the
 release 1.1 RTL with the release 1.1 sign-off configuration, in 13.6 s of
 simulation.
 
+The sign-off runs of the ECO'd top also ran the twelve runs of the patched
+testbench on the synthesized netlist of the patched RTL and on the ECO's
+final netlist, and all 24 passed (run 015 and the release run).
+
 Left unchecked
 --------------
 

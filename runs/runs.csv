@@ -32,3 +32,6 @@ rel-2,bif_top,signoff,c1ee517,4889b46,41.5,0,6.0,0,0,17650,2921.3,12.7,1.6,relea
 eco-1,bif_top_eco,edit,318daf2,318daf2,19.6,0,5.9,0,,17965,2960.2,12.9,1.8,015-full-scale-eco
 eco-1,bif_top_eco,route,318daf2,318daf2,47.5,0,5.9,0,0,17965,2960.2,12.9,1.8,015-full-scale-eco
 eco-1,bif_top_eco,signoff,318daf2,318daf2,40.1,0,6.0,0,0,17965,2960.2,12.9,1.8,015-full-scale-eco
+rel-3,beam_group,signoff,c1ee517,49a2193,50.3,0,5.8,0,0,18492,3056.5,58.9,3.0,release
+rel-3,bif_top,signoff,c1ee517,49a2193,41.5,0,6.0,0,0,17650,2921.3,12.7,1.6,release
+rel-3,bif_top_eco,signoff,e5567bb,49a2193,40.1,0,6.0,0,0,17965,2960.2,12.9,1.8,release
