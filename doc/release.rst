@@ -4,6 +4,168 @@ Lacewing-BIF release record
 
 .. sectnum::
 
+Release 1.2
+===========
+
+Release 1.2 of Lacewing-BIF is commit ``49a2193``. It adds the full-scale
+flags, ``FULL_SCALE_LOW`` at 0x02C and ``FULL_SCALE_HIGH`` at 0x030, which
+tell calibration which beams reached a code of 1023 on a strobe
+(Lacewing-BIF interface and register map, Control and status). The change
+was made as a functional ECO on the routed and signed-off top of release
+1.1, following the plan of Lacewing-BIF integration notes, Revision 1.2
+full-scale flags, and review cases DR-16 to DR-18. The released revision is
+the ECO'd top, ``bif_top_eco`` in the sign-off configuration, on four copies
+of the 1.1 partition ``beam_group``.
+
+The release run was one ``make signoff`` from a clean clone of that commit.
+It rebuilt release 1.1 from the sources to GDS, signed off both of its
+levels and ran the project's checks on it, then built the ECO on the 1.1
+top, signed it off and ran the project's checks on revision 1.2. Both tops'
+final DEFs came out identical, byte for byte, to those of the working build
+in which run 015 was made.
+
+**The design is signed off.** Every sign-off run of the release gives
+SIGNOFF PASS, and every project check of both revisions passed. The release
+run took 82 minutes and ended with ``make signoff: every step of revisions
+1.1 and 1.2 passed``.
+
+A first release run, from a clean clone of ``31b49d5``, passed every step of
+revision 1.1 and every check of the ECO's sign-off but its record, which
+found 10 of the 14 recorded figures missing from runs/signoff.csv: the
+ECO's row had been written by a run of two checks only. The row was
+completed by a run of the eight checks that record figures, on the same
+layout, and the release run was made again from ``49a2193``, which differs
+from ``31b49d5`` only in runs/signoff.csv.
+
+Sign-off runs
+-------------
+
+The runs of the release are listed below.
+
+=========================================  ============  ===========================================
+Run                                        Level         Verdict
+=========================================  ============  ===========================================
+``signoff run signoff/beam_group.toml``    beam_group    SIGNOFF PASS, 28 checks passed
+``signoff run signoff/bif_top.toml``       bif_top 1.1   SIGNOFF PASS, 29 checks passed
+``signoff run signoff/bif_top_eco.toml``   bif_top 1.2   SIGNOFF PASS, 30 checks passed
+``signoff run ... --release``              bif_top 1.2   SIGNOFF PASS, 30 checks passed
+=========================================  ============  ===========================================
+
+The lock check is not applicable in a clean clone, which holds no copy of
+the locked limits. The ``--release`` run of the ECO'd top ran on the release
+build. Those of the partition and of the 1.1 top were not repeated, since
+both layouts are byte for byte those of the 1.1 release, whose
+``--release`` runs passed.
+
+The ECO's configuration includes the top's locked limits unchanged. Its
+``[frozen]`` table takes the 1.1 final DEF as the start and keeps ports,
+pins, pin order, outline and placement, and its goals bound the changed
+cells and nets at twice the plan's estimate. Its ``files.synth`` is the
+synthesis of the patched RTL, so the equivalence check proved the ECO's
+hand-made gates against it, and the RTL check held them to the patched
+RTL.
+
+Change
+------
+
+The change has three parts, described in run 015 and in the documents.
+
+* RTL, model and testbench: patches in ``eco/`` applied to a copy of the
+  1.1 sources by make. A detector per beam in the egress module, the two
+  flag registers with their clear and read logic in the register block. The
+  testbench checks the flags in all twelve runs, with saturation of beams
+  15, 16 and 31, partial clears, a clearing write swept around a
+  saturating strobe and reads in the first cycle after each reset. The flag
+  rule, that a set and a clear at one edge leave the flag set, is proved on
+  the register block, since the ports cannot show it.
+* Layout: a scripted stage on the routed and filled 1.1 top
+  (``flow/bif_top_eco``). It found every connection by query, added 258
+  cells in free sites (detectors in the east band, flags at the mouth of
+  the east channel on eight ungated leaves of the register block, in the
+  nearest scan chain), repaired the new nets only, and routed the changed
+  nets with incremental global routing and detailed routing. No cell of
+  1.1 moved.
+* Sign-off: the configuration above, and the project's checks on the ECO'd
+  top with the 1.1 partition.
+
+The ECO's figures are listed below.
+
+=================================  ===================  ===================
+Figure                             1.1                  1.2
+=================================  ===================  ===================
+cells added (bound 800)                                 315
+nets rerouted (bound 1,500)                             738
+cells of 1.1 moved or removed                           0
+top's placed cells                 17,650               17,965
+setup slack at SS (ps)             +41.5                +40.1
+hold slack (ps)                    +6.0                 +6.0
+``mod_code`` output setup (ps)     156.7                146.2
+``mod_strobe`` output setup (ps)   159.2                145.8
+port skew, ``clk``, SS and FF      25.3 and 27.7 ps     27.2 and 29.1 ps
+static IR drop, VDD and VSS        1.79% and 2.06%      1.79% and 2.06%
+flat timing setup and hold (ps)    +29.0 and +2.7       +28.9 and +3.1
+SLVT share at the top              1.6%                 1.8%
+=================================  ===================  ===================
+
+The output setup slacks come from the ECO's own sessions (run 015), the
+others from the sign-off runs and the project's checks.
+
+Project checks
+--------------
+
+The project's own checks of revision 1.2 in the release run are listed
+below. Those of revision 1.1 ran too, with the same results as in the 1.1
+release.
+
+===========================  =================================================  ========
+Check                        What it holds                                      Result
+===========================  =================================================  ========
+make flag-proof              the flag rule on the register block, and three     pass
+                             bad inputs that fail
+make checks                  scan shift through all 11 chains of the ECO'd top  pass
+                             and the partition, four-state reset on the
+                             patched RTL and the final netlists, SLVT share
+make latency-netlist         7 cycles from every bank to every partition,       pass
+                             patched RTL and final netlists
+make clock-reports           every SRAM clock lead within its window            pass
+make flat-timing             flat timing of the ECO'd top with the four         pass
+                             partitions, every driven net annotated
+ir_split.py                  drop of both levels within 3% per rail (2.05% and  pass
+                             2.29%)
+check_floorplan.tcl          channels, pin sides, layers, scan rules            pass
+make check-overflow          no global-route overflow in the ECO (edit 0,       pass
+                             routed 0)
+lef_check.py                 the ECO'd top's LEF abstract against its DEF       pass
+make liberty-check           the ECO'd top's Liberty views against flat timing  pass
+                             within 10 ps (worst 1.41 ps)
+===========================  =================================================  ========
+
+The records that these checks wrote (the clock report, the latency table and
+the flat-timing summary of revision 1.2) name commit ``49a2193`` and were
+published with make records.
+
+Closed and open
+---------------
+
+Closed in this release: the full-scale flags, their ECO and its sign-off,
+and top mutant 95, now proved equal by a full-size induction (Lacewing-BIF
+verification plan, Mutant survivors). signoff/pending is empty.
+
+Open, and written down in the documents:
+
+* The sign-off command counts the seven survivors of 1.1 as survivors,
+  within its bars, since its own proof takes no input rules.
+* A second draw of mutants on revision 1.2 (``--seed 2``) left top 97 and
+  109, outside the flag logic, which were not followed up.
+* The ECO cost the code and strobe outputs 10 and 13 ps of setup slack and
+  raised the port skew by 1.4 to 1.9 ps, more than the plan expected.
+* Part. 25's equality rests on a gap rule proved at the sequencer, and the
+  crossbar's alignment of beats and first flags was read from its RTL.
+
+Figures that rest on the kit's fakeram SRAM views (SRAM paths, macro power,
+IR drop) are estimates, since those views come from an abstract model with a
+single typical corner.
+
 Release 1.1
 ===========
 

@@ -30,31 +30,34 @@ the ingress band on the west edge and the egress band on the east edge.*
 the ECO in red, with the detectors in the east band and the flags at the
 mouth of the east channel.*
 
-Version 1.2, release candidate. Revision 1.2 is the top `bif_top_eco` (the
-ECO'd `bif_top`) on the 1.1 partition `beam_group`. In the working build of
-commit `d19a37b`, the sign-off command gave SIGNOFF PASS at `beam_group`,
-at `bif_top` of 1.1 and at the ECO'd top, and every project check passed on
-the ECO'd revision. The release run, one `make signoff` from a clean clone
-of the release commit, has not been made yet. Release 1.1 (commit
-`4889b46`) stays signed off; its record is in
-[doc/release.rst](doc/release.rst).
+Version 1.2, commit `49a2193`. **The design is signed off:** the release
+run, one `make signoff` from a clean clone of commit `49a2193`, gave SIGNOFF
+PASS at the partition `beam_group` and the top `bif_top` of release 1.1,
+and at the ECO'd top `bif_top_eco` of revision 1.2 on the 1.1 partition,
+and every project check of both revisions passed ("make signoff: every step
+of revisions 1.1 and 1.2 passed", 82 minutes). `signoff run --release`
+passes on the ECO'd top of the same build. The released revision is 1.2;
+the figures below come from that run, and the release record is
+[doc/release.rst](doc/release.rst). `make signoff-1.1` builds and signs off
+release 1.1 alone, from the same 1.1 sources and scripts as release 1.1
+(commit `4889b46`).
 
 ## Targets and results
 
 | Target | Specification | Measured, revision 1.2 | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 941 ps | no negative slack | partition +50.3 ps, ECO'd top +40.1 ps (1.1 top +41.5 ps), flat +28.9 ps | working build, run 015 |
-| Hold at SS and FF | no negative slack | partition +5.8 ps, ECO'd top +6.0 ps, flat +3.1 ps | working build, run 015 |
-| SLVT share | at most 32% of cells at each level | partition 3.0%, ECO'd top 1.8% | working build (`make checks-bif_top_eco`) |
+| Setup at SS, 5% OCV, 941 ps | no negative slack | partition +50.3 ps, ECO'd top +40.1 ps (1.1 top +41.5 ps), flat +28.9 ps | release run |
+| Hold at SS and FF | no negative slack | partition +5.8 ps, ECO'd top +6.0 ps, flat +3.1 ps | release run |
+| SLVT share | at most 32% of cells at each level | partition 3.0%, ECO'd top 1.8% | release run (`make checks-bif_top_eco`) |
 | Partition utilization at RTL freeze | 54% | 54.6% placed at freeze | pl-2 |
-| Plain channels between partitions | at most 12 um | 11.868 um | working build |
-| Static IR drop | within 3% per rail: top 2.5%, partition 0.5% | partition 0.26% (VDD) and 0.23% (VSS); ECO'd top 1.79% and 2.06%; 2.05% and 2.29% summed | working build |
-| Pass-buffer latency, every bank to every partition | at most 7 cycles | 7 cycles for all 32 pairs, patched RTL and final netlists | working build, [doc/latency.rst](doc/latency.rst) |
-| One set of partition port budgets in all four placements, flat timing | holds | every class positive in func and shift at SS and FF, every driven net annotated | working build |
-| Throughput | 32 codes a cycle | 32.00 (`bench_codes_per_cycle`) | working build |
-| Size | about 116,000 placed cells (planned 16,000 a partition and 16,000 at the top since the first synthesis) | 91,933 placed cells: partition 18,492 x 4, ECO'd top 17,965 | working build |
-| Global route before detailed routing | no overflow | partition 0, 1.1 top 0, ECO 0 | working build |
-| Liberty views against flat timing | within 10 ps | partition within 1.4 ps (1.1), ECO'd top within 1.41 ps at SS, FF and TT | working build |
+| Plain channels between partitions | at most 12 um | 11.868 um | release run |
+| Static IR drop | within 3% per rail: top 2.5%, partition 0.5% | partition 0.26% (VDD) and 0.23% (VSS); ECO'd top 1.79% and 2.06%; 2.05% and 2.29% summed | release run |
+| Pass-buffer latency, every bank to every partition | at most 7 cycles | 7 cycles for all 32 pairs, patched RTL and final netlists | release run, [doc/latency.rst](doc/latency.rst) |
+| One set of partition port budgets in all four placements, flat timing | holds | every class positive in func and shift at SS and FF, every driven net annotated | release run |
+| Throughput | 32 codes a cycle | 32.00 (`bench_codes_per_cycle`) | release run |
+| Size | about 116,000 placed cells (planned 16,000 a partition and 16,000 at the top since the first synthesis) | 91,933 placed cells: partition 18,492 x 4, ECO'd top 17,965 | release run |
+| Global route before detailed routing | no overflow | partition 0, 1.1 top 0, ECO 0 | release run |
+| Liberty views against flat timing | within 10 ps | partition within 1.4 ps (1.1), ECO'd top within 1.41 ps at SS, FF and TT | release run |
 | ECO cells added | at most 800 (twice the plan's estimate) | 315 | run 015 |
 | ECO nets rerouted | at most 1,500 (twice the plan's estimate) | 738 | run 015 |
 | ECO frozen layout | ports, pins, pin order, outline and placement of 1.1 | kept; no cell of 1.1 moved, resized or removed | run 015 |
@@ -98,7 +101,7 @@ Closed:
   and 738 nets rerouted, no cell of 1.1 moved, its gates proved equal to
   the patched RTL by the sign-off command's equivalence check;
 - sign-off of `beam_group`, of `bif_top` of 1.1 and of the ECO'd top
-  (SIGNOFF PASS in the working build);
+  (SIGNOFF PASS in the release run);
 - the project's own checks on the ECO'd revision with the 1.1 partition:
   scan shift through every chain, four-state reset, SLVT share, floorplan
   rules, pass-buffer latency on the patched RTL and final netlists, flat
@@ -111,8 +114,6 @@ Closed:
   port rules, [doc/verification.rst](doc/verification.rst)).
 
 Open:
-- the release run of version 1.2, one `make signoff` from a clean clone of
-  the release commit.
 - The sign-off command still counts the seven survivors of 1.1 as
   survivors, within its bars. A second draw of mutants on revision 1.2
   (`--seed 2`) left top 97 and 109, outside the flag logic, which were not
