@@ -154,7 +154,9 @@ verification plan, Mutant survivors). signoff/pending is empty.
 Open, and written down in the documents:
 
 * The sign-off command counts the seven survivors of 1.1 as survivors,
-  within its bars, since its own proof takes no input rules.
+  within its bars, since its own proof takes no input rules. In the ECO's
+  run of the release it also counted top 10, whose proof did not end within
+  its limit (29 of 30 in the all draw, bar 85%).
 * A second draw of mutants on revision 1.2 (``--seed 2``) left top 97 and
   109, outside the flag logic, which were not followed up.
 * The ECO cost the code and strobe outputs 10 and 13 ps of setup slack and

@@ -718,14 +718,18 @@ simulation of the twelve runs        14.6 s and 17.8 s in two runs
 line coverage                        99.4%
 branch coverage                      99.1%
 mutants, all                         30 of 30 (3 proved equal, 1 set
-                                     aside)
+                                     aside); 29 of 30 in the release
+                                     run (2 proved equal, 1 set aside)
 mutants, control                     15 of 20
 mutants drawn in the flag logic      none
 ===================================  ================================
 
 The survivors are top 90, 93, 95, 101 and 105, all in the partitions, which
 revision 1.2 does not change. They are the survivors of section 4.1 with the
-same numbers. Top 10 was proved equal by the command in this draw. A second
+same numbers. Top 10 was proved equal by the command in the first run of
+this draw. In the ECO's sign-off run of the release its proof did not end
+within the command's limit, so it counts as a survivor there, as in the
+runs of 1.1 described in section 4.1. A second
 draw (``--seed 2``) caught 30 of 30 and 17 of 20. It drew one mutant in the
 flag logic, bit 6 of beam 8's detector input inverted (all draw, number 15),
 and ``apb_reset`` caught it. Its survivors were 95 (``seam_reset`` of

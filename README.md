@@ -115,7 +115,8 @@ Closed:
 
 Open:
 - The sign-off command still counts the seven survivors of 1.1 as
-  survivors, within its bars. A second draw of mutants on revision 1.2
+  survivors, within its bars, and in the release run also top 10, whose
+  proof did not end within its limit (29 of 30 in the all draw). A second draw of mutants on revision 1.2
   (`--seed 2`) left top 97 and 109, outside the flag logic, which were not
   followed up.
 - The ECO cost the code and strobe outputs 10 and 13 ps of their setup
