@@ -394,8 +394,10 @@ Revision 1.2 full-scale flags
 Revision 1.2 adds the registers ``FULL_SCALE_LOW`` and ``FULL_SCALE_HIGH``
 (Lacewing-BIF interface and register map, Control and status) as a
 functional ECO on the routed and filled top of release 1.1. The partitions
-keep their 1.1 layout and views, and no cell of 1.1 moves. The change was
-planned as follows before its first sign-off run.
+keep their 1.1 layout and views, and no cell of 1.1 moves. The plan below
+and its estimate were set from the counts of the change. They were written
+down after the first trial runs of the edit and route stages, before the
+first sign-off run of the ECO.
 
 Placement of the new logic
 --------------------------

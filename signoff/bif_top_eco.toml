@@ -20,7 +20,8 @@ start  = "build/bif_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "revision 1.2 is a functional ECO on the routed top of release 1.1"
 
-# Twice the estimates of the integration notes, set before the first run
+# Twice the estimates of the integration notes, set before the first
+# sign-off run of the ECO
 [[goal]]
 figure = "cells_added"
 max    = 800
