@@ -136,19 +136,3 @@ reset-rtl:
 
 reset-netlist: reset-models
 	$(call check_simulation,$(CHECKS_WORK)/reset_netlist/cells.v $(TOP_NETLIST) $(PARTITION_NETLIST) -f tests/reset/bench.f --top reset_tb,$(CHECKS_WORK)/reset_netlist/sim.log)
-
-# ============================================================================
-# Revision 1.2
-# ============================================================================
-
-# The patched copy is synthesized as 1.1 was, from inside the copy, so the
-# synthesis script reads the patched sources by their usual paths
-build/bif_top_eco/synth/bif_top.v: tools/synth.tcl build/bif_top_eco/src/stamp
-	@mkdir -p $(@D)
-	@echo "synthesis of bif_top, revision 1.2"
-	@cd build/bif_top_eco/src && start=$$(date +%s); \
-	$(SYNTH) $(CURDIR)/tools/synth.tcl bif_top $(CURDIR)/$(@D) $(THREADS) "" > $(CURDIR)/$(@D)/synth.log 2>&1; \
-	status=$$?; \
-	echo "wall $$(( $$(date +%s) - start )) s" >> $(CURDIR)/$(@D)/synth.log; \
-	grep -E "ERROR|Error|FLOW-040|Vt share|^wall" $(CURDIR)/$(@D)/synth.log; \
-	exit $$status
