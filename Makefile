@@ -282,14 +282,8 @@ check-floorplan-bif_top: $(TOP)/final.def
 # The partition through placement, as every landing runs it
 ci-flow: place-beam_group check-floorplan-beam_group
 
-# Hand-off views of the released revision, the partition of 1.1 and the
-# top of 1.2, each abstract held to its layout. views-1.1 builds and checks
-# those of release 1.1.
-views: views-beam_group views-bif_top_eco
-	python3 scripts/lef_check.py $(BG)/views/beam_group.lef $(BG)/final.def --supply-layer M6 --top-layer M6
-	python3 scripts/lef_check.py $(ECO)/views/bif_top.lef $(ECO)/final.def --supply-layer M9 --top-layer M7
-
-views-1.1: views-beam_group views-bif_top
+# Hand-off views of both levels, each abstract held to its layout
+views: views-beam_group views-bif_top
 	python3 scripts/lef_check.py $(BG)/views/beam_group.lef $(BG)/final.def --supply-layer M6 --top-layer M6
 	python3 scripts/lef_check.py $(TOP)/views/bif_top.lef $(TOP)/final.def --supply-layer M9 --top-layer M7
 
@@ -329,24 +323,21 @@ CI := build/ci
 # (make -n) prints them and starts nothing
 SUBMAKE = $(MAKE) --no-print-directory
 
-# Bench on both levels and on the patched top of revision 1.2, the
-# partition through placement with its checks, its placed netlist proved
-# against the RTL, and early sign-off of both levels
+# Bench on both levels with mutants, the flag proof, the partition through
+# placement with its checks, its placed netlist proved against the RTL,
+# and early sign-off of both levels
 ci:
 	python3 -m pytest -q model
 	$(SUBMAKE) latency
 	signoff run signoff/beam_group.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/beam_group
 	signoff run signoff/bif_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/bif_top
-	$(SUBMAKE) eco-sources
-	python3 -m pytest -q $(ECO_SRC)/model
 	$(SUBMAKE) flag-proof flag-proof-open
-	signoff run signoff/bif_top_eco.toml --only lock,design,bench,mutants -j 8 --out $(CI)/bif_top_eco
 	$(SUBMAKE) ci-flow
 	$(SUBMAKE) prove-placed-beam_group
 	$(SUBMAKE) views-beam_group synth-bif_top
 	signoff run signoff/beam_group.toml --early $(BG)/2_place.def --out $(CI)/early_beam_group
 	signoff run signoff/bif_top.toml --early $(TOP)/synth/bif_top.v --out $(CI)/early_bif_top
-	@echo "ci: 13 passed, 0 failed"
+	@echo "ci: 11 passed, 0 failed"
 
 # ============================================================================
 # Sign-off inputs
@@ -360,26 +351,19 @@ signoff/bif_top.feeds.toml: $(TOP)/1_floorplan.odb scripts/supply_feeds.tcl
 # Sign-off
 # ============================================================================
 
-# Both revisions from the sources to GDS, each signed off and checked.
-# Release 1.1 is the partition and the top; revision 1.2 is the top with
-# the full-scale flag ECO on the 1.1 partitions. All steps run, and the
-# target fails if any of them failed.
+# Both levels from the sources to GDS, each signed off, and every project
+# check on the result. All steps run, and the target fails if any of them
+# failed.
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-1.1 signoff-1.2 views-1.1
+.PHONY: signoff
 
-signoff:
-	@failed=""; \
-	$(SUBMAKE) signoff-1.1 || failed="$$failed 1.1"; \
-	$(SUBMAKE) signoff-1.2 || failed="$$failed 1.2"; \
-	if [ -n "$$failed" ]; then echo "make signoff failed in revision:$$failed"; exit 1; fi; \
-	echo "make signoff: every step of revisions 1.1 and 1.2 passed"
-
-signoff-1.1: final-beam_group views-beam_group final-bif_top signoff/bif_top.feeds.toml
-	@echo "revision 1.1: sign-off of beam_group and bif_top"; \
+signoff: final-beam_group views-beam_group final-bif_top signoff/bif_top.feeds.toml
+	@echo "revision 2.0: sign-off of beam_group and bif_top"; \
 	failed=""; \
 	signoff run signoff/beam_group.toml -j $(SIGNOFF_JOBS) || failed="$$failed beam_group"; \
 	signoff run signoff/bif_top.toml -j $(SIGNOFF_JOBS) || failed="$$failed bif_top"; \
+	$(SUBMAKE) flag-proof flag-proof-open || failed="$$failed flag-proof"; \
 	$(SUBMAKE) -k checks PARTITION_NETLIST=$(BG)/final.v TOP_NETLIST=$(TOP)/final.v || failed="$$failed checks"; \
 	$(SUBMAKE) latency-netlist || failed="$$failed latency"; \
 	$(SUBMAKE) clock-reports || failed="$$failed clock-reports"; \
@@ -387,30 +371,23 @@ signoff-1.1: final-beam_group views-beam_group final-bif_top signoff/bif_top.fee
 	$(SUBMAKE) ir-split || failed="$$failed ir-split"; \
 	$(SUBMAKE) check-floorplan || failed="$$failed floorplan"; \
 	$(SUBMAKE) check-overflow || failed="$$failed overflow"; \
-	$(SUBMAKE) views-1.1 || failed="$$failed views"; \
+	$(SUBMAKE) check-spares || failed="$$failed spares"; \
+	$(SUBMAKE) views || failed="$$failed views"; \
 	$(SUBMAKE) liberty-check || failed="$$failed liberty-check"; \
-	if [ -n "$$failed" ]; then echo "revision 1.1: failed:$$failed"; exit 1; fi; \
-	echo "revision 1.1: every step passed"
-
-signoff-1.2: final-bif_top_eco views-bif_top_eco signoff/bif_top.feeds.toml
-	@echo "revision 1.2: sign-off of bif_top_eco, the top with the full-scale flags"; \
-	failed=""; \
-	signoff run signoff/bif_top_eco.toml -j $(SIGNOFF_JOBS) || failed="$$failed bif_top_eco"; \
-	$(SUBMAKE) -k checks-bif_top_eco || failed="$$failed checks"; \
-	if [ -n "$$failed" ]; then echo "revision 1.2: failed:$$failed"; exit 1; fi; \
-	echo "revision 1.2: every step passed"
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step of revision 2.0 passed"
 
 # ============================================================================
 # Records
 # ============================================================================
 
 # The checks write their records under build/records and leave the checkout
-# as it was. This target copies those of the released revision, 1.2, into
-# the documents, and refuses a missing record or one that names a commit
-# with local changes, since the record must name the commit of its inputs.
-RECORDS := build/records/revision_1.2/clocks.rst:doc/clocks.rst \
-           build/records/revision_1.2/latency.rst:doc/latency.rst \
-           build/records/revision_1.2/flat_timing.rst:runs/flat_timing.rst
+# as it was. This target copies them into the documents, and refuses a
+# missing record or one that names a commit with local changes, since the
+# record must name the commit of its inputs.
+RECORDS := build/records/clocks.rst:doc/clocks.rst \
+           build/records/latency.rst:doc/latency.rst \
+           build/records/flat_timing.rst:runs/flat_timing.rst
 
 records:
 	@for pair in $(RECORDS); do \
@@ -419,9 +396,3 @@ records:
 	    if grep -q -- "-dirty" $$source; then echo "records: $$source names a commit with local changes"; exit 1; fi; \
 	    cp $$source $$target; echo "records: $$target from $$source"; \
 	done
-
-# ============================================================================
-# Revision 1.2
-# ============================================================================
-
-include eco/eco.mk

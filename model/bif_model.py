@@ -40,11 +40,14 @@ FACET           = 0x01C
 START_IGNORED   = 0x020
 UNDERRUN        = 0x024
 SWEEP_COUNT     = 0x028
+FULL_SCALE_LOW  = 0x02C
+FULL_SCALE_HIGH = 0x030
 FACET_GAIN      = 0x100
 PARTITION       = 0x400
 PARTITION_SIZE  = 0x100
 
 COUNTERS = (START_IGNORED, UNDERRUN, SWEEP_COUNT)
+FLAG_REGISTERS = {FULL_SCALE_LOW: 0, FULL_SCALE_HIGH: 16}
 
 
 def facet_gain_address(facet):
@@ -120,6 +123,10 @@ def saturate(count):
 
 def to_signed16(value):
     return value - 0x10000 if value & 0x8000 else value
+
+
+def full_scale_beams(codes):
+    return sum(1 << beam for beam, value in enumerate(codes) if value == CODE_MAX)
 
 
 # ============================================================================
@@ -262,6 +269,7 @@ class BifModel:
         self.previous_read = 0
         self.facet = 0
         self.counters = {address: 0 for address in COUNTERS}
+        self.full_scale = 0
         self.facet_gains = [UNITY_GAIN] * FACETS
         self.partitions = [Partition(self.seam_lanes) for _ in range(GROUPS)]
         self.buffered = []
@@ -290,6 +298,8 @@ class BifModel:
             self.staged = self.staged.with_mode_word(value)
         elif address in self.counters:
             self.counters[address] = 0
+        elif address in FLAG_REGISTERS:
+            self.full_scale &= ~((value & 0xFFFF) << FLAG_REGISTERS[address])
         elif FACET_GAIN <= address < FACET_GAIN + 4 * FACETS:
             self.facet_gains[(address - FACET_GAIN) // 4] = value & 0xFFF
         elif PARTITION <= address < PARTITION + GROUPS * PARTITION_SIZE:
@@ -317,6 +327,8 @@ class BifModel:
             return self.facet
         if address in self.counters:
             return self.counters[address]
+        if address in FLAG_REGISTERS:
+            return (self.full_scale >> FLAG_REGISTERS[address]) & 0xFFFF
         if FACET_GAIN <= address < FACET_GAIN + 4 * FACETS:
             return self.facet_gains[(address - FACET_GAIN) // 4]
         if PARTITION <= address < PARTITION + GROUPS * PARTITION_SIZE:
@@ -334,6 +346,16 @@ class BifModel:
     def count_underruns(self, count=1):
         self.counters[UNDERRUN] = saturate(self.counters[UNDERRUN] + count)
 
+    def strobe(self, codes, same_cycle_writes=()):
+        """Take one strobe's 32 codes as the flags see them.
+
+        same_cycle_writes take effect at the edge that ends the strobe cycle,
+        so a flag that they clear and the codes set stays set.
+        """
+        for address, value in same_cycle_writes:
+            self.write(address, value)
+        self.full_scale |= full_scale_beams(codes)
+
     # ------------------------------------------------------------------------
     # Start request
     # ------------------------------------------------------------------------
@@ -344,6 +366,7 @@ class BifModel:
         Returns the codes of every beat of the sweep as a list of 32-tuples,
         or None when the request is ignored. same_cycle_writes are register
         writes that complete in the cycle in which the request is decided.
+        The full-scale flags take every strobe of the sweep before it returns.
         """
         if not 0 <= facet < FACETS:
             raise ValueError(f"facet {facet} out of range")
@@ -369,7 +392,10 @@ class BifModel:
         self.active_length = settings.length_word()
         self.active_mode = settings.mode_word()
         self.facet = facet
-        return self.sweep(settings, partitions, facet_gain, pixels)
+        beats = self.sweep(settings, partitions, facet_gain, pixels)
+        for codes in beats:
+            self.strobe(codes)
+        return beats
 
     # ------------------------------------------------------------------------
     # Sweep

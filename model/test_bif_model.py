@@ -433,7 +433,7 @@ def test_core_reset():
     expected = {
         0x000: 0, 0x004: 0, 0x008: 2016 << 16 | 2048, 0x00C: 128,
         0x010: 0, 0x014: 0, 0x018: 0, 0x01C: 0,
-        0x020: 0, 0x024: 0, 0x028: 0,
+        0x020: 0, 0x024: 0, 0x028: 0, 0x02C: 0, 0x030: 0,
         0x11C: 2048, 0x708: 2048, 0x728: 0, 0x740: 0, 0x744: 0, 0x748: 0,
     }
     for address, value in expected.items():
@@ -450,7 +450,7 @@ def test_core_reset():
 def test_register_map():
     model = BifModel()
 
-    for address in (0x02C, 0x0FC, 0x180, 0x3FC, 0x800, 0xFFC):
+    for address in (0x034, 0x0FC, 0x180, 0x3FC, 0x800, 0xFFC):
         model.write(address, 0xFFFFFFFF)
         assert model.read(address) == 0
 
@@ -493,6 +493,120 @@ def test_missing_lanes_read_zero():
     assert model.read(0x470) == 0x105
     partition_write(model, 0, 32, 0x105)
     assert model.read(0x480) == 0
+
+
+# ============================================================================
+# Full-scale flags
+# ============================================================================
+
+def full_scale_sweep(model, gains, direction=0, pixel=255):
+    """One FIRST sweep of constant pixels at FRACTION 256, so that the beams
+    of the fresh groups take the pixel and the others zero."""
+    for beam, gain in gains.items():
+        partition_write(model, beam // 8, beam % 8, gain)
+    configure(model, columns=2, tail=16, fraction=256, direction=direction,
+              first=1)
+    return model.start(0, uniform(2, pixel))
+
+
+def test_full_scale_below_the_top():
+    model = BifModel()
+
+    # Unit gains give 4 * 255 = 1020, and 2053 gives (523515 + 256) >> 9
+    beats = full_scale_sweep(model, {16: 2053})
+    assert max(beam_codes(beats, 16)) == 1022
+    assert max(beam_codes(beats, 17)) == 1020
+    assert model.read(0x02C) == 0
+    assert model.read(0x030) == 0
+
+
+def test_full_scale_exact_and_clamped():
+    model = BifModel()
+
+    # 2054 gives (523770 + 256) >> 9 = 1023 without the clamp, 4095 gives
+    # 2040 clamped to 1023
+    beats = full_scale_sweep(model, {16: 2054, 23: 4095})
+    assert max(beam_codes(beats, 16)) == 1023
+    assert max(beam_codes(beats, 23)) == 1023
+    assert model.read(0x030) == 0x0081
+    assert model.read(0x02C) == 0
+
+
+def test_full_scale_beams_15_16_31():
+    model = BifModel()
+
+    full_scale_sweep(model, {15: 4095, 16: 4095, 31: 4095})
+    assert model.read(0x02C) == 0
+    assert model.read(0x030) == 0x8001
+
+    # DIRECTION 1 routes the fresh shares to beams 0 to 15
+    full_scale_sweep(model, {}, direction=1)
+    assert model.read(0x02C) == 0x8000
+    assert model.read(0x030) == 0x8001
+
+
+def test_full_scale_clear_in_part():
+    model = BifModel()
+    full_scale_sweep(model, {0: 4095, 7: 4095, 15: 4095}, direction=1)
+    full_scale_sweep(model, {16: 4095, 23: 4095, 31: 4095})
+    assert model.read(0x02C) == 0x8081
+    assert model.read(0x030) == 0x8081
+
+    model.write(0x02C, 0x0081)
+    assert model.read(0x02C) == 0x8000
+    assert model.read(0x030) == 0x8081
+
+    # Bits 31..16 of the write are not flags
+    model.write(0x030, 0xFFFF0000)
+    assert model.read(0x030) == 0x8081
+    model.write(0x030, 0x12381)
+    assert model.read(0x030) == 0x8000
+    model.write(0x02C, 0)
+    assert model.read(0x02C) == 0x8000
+
+    model.write(0x02C, 0xFFFFFFFF)
+    model.write(0x030, 0xFFFF)
+    assert model.read(0x02C) == 0
+    assert model.read(0x030) == 0
+
+
+def test_full_scale_stays_until_cleared():
+    model = BifModel()
+    full_scale_sweep(model, {31: 4095})
+    full_scale_sweep(model, {31: 2048})
+    assert model.read(0x030) == 0x8000
+
+
+def test_full_scale_set_wins():
+    model = BifModel()
+    top = (0,) * 3 + (1023,) + (0,) * 12 + (1023,) + (0,) * 15
+    below = (1022,) * 32
+
+    model.strobe(top)
+    assert model.read(0x02C) == 0x0008
+    assert model.read(0x030) == 0x0001
+
+    # Set and clear at one edge leave the flag set
+    model.strobe(top, same_cycle_writes=[(0x02C, 0xFFFF), (0x030, 0x0001)])
+    assert model.read(0x02C) == 0x0008
+    assert model.read(0x030) == 0x0001
+
+    # A clear meeting a strobe below full scale wins
+    model.strobe(below, same_cycle_writes=[(0x02C, 0x0008)])
+    assert model.read(0x02C) == 0
+    assert model.read(0x030) == 0x0001
+
+
+def test_full_scale_core_reset():
+    model = BifModel()
+    full_scale_sweep(model, {15: 4095, 31: 4095}, direction=1)
+    full_scale_sweep(model, {})
+    assert model.read(0x02C) == 0x8000
+    assert model.read(0x030) == 0x8000
+
+    model.reset()
+    assert model.read(0x02C) == 0
+    assert model.read(0x030) == 0
 
 
 # ============================================================================

@@ -102,6 +102,7 @@ module bif_top (
     wire [3:0]  cfg_read;
     wire [63:0] cfg_rdata;
 
+    wire [31:0] full_scale;
     wire        land_valid;
     wire        land_underrun;
 
@@ -158,6 +159,7 @@ module bif_top (
         .start_accepted      (start_accepted),
         .start_ignored       (start_ignored),
         .underrun            (land_underrun),
+        .full_scale          (full_scale),
         .facet_select        (facet_select),
         .facet_gain          (facet_gain),
         .cfg_addr            (cfg_addr),
@@ -405,7 +407,8 @@ module bif_top (
         .code_data   (code_data),
         .code_strobe (code_strobe),
         .mod_code    (mod_code),
-        .mod_strobe  (mod_strobe)
+        .mod_strobe  (mod_strobe),
+        .full_scale  (full_scale)
     );
 
 endmodule

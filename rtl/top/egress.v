@@ -9,7 +9,8 @@ module egress (
     input  wire [319:0] code_data,
     input  wire [3:0]   code_strobe,
     output wire [319:0] mod_code,
-    output reg          mod_strobe
+    output reg          mod_strobe,
+    output wire [31:0]  full_scale
 );
 
     // ========================================================================
@@ -48,6 +49,18 @@ module egress (
             end
 
             assign mod_code[80*group +: 80] = codes;
+        end
+    endgenerate
+
+    // ========================================================================
+    // Full-scale detectors
+    // ========================================================================
+
+    genvar beam;
+
+    generate
+        for (beam = 0; beam < 32; beam = beam + 1) begin : gen_full_scale
+            assign full_scale[beam] = mod_strobe & (&mod_code[10*beam +: 10]);
         end
     endgenerate
 

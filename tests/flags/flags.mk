@@ -8,15 +8,15 @@ FLAG_OPEN := $(shell awk '!/^\#/ && $$2 == "open" { print $$1 }' $(FLAG_KIT)/cas
 
 .PHONY: flag-proof flag-proof-open
 
-# The revision 1.2 reg_block, which must be proved
-flag-proof: eco-sources
-	@$(FLAG_KIT)/prove.sh rule "$(ECO_SRC)" $(FLAG_OUT)
+# The reg_block of the sources, which must be proved
+flag-proof:
+	@$(FLAG_KIT)/prove.sh rule . $(FLAG_OUT)
 
 # Every bad input runs, and the target fails unless each of them fails
-flag-proof-open: eco-sources
+flag-proof-open:
 	@[ -n "$(FLAG_OPEN)" ] || { echo "flag-proof-open: no bad inputs in $(FLAG_KIT)/cases.txt"; exit 1; }
 	@failed=0; \
 	for name in $(FLAG_OPEN); do \
-	    $(FLAG_KIT)/prove.sh $$name "$(ECO_SRC)" $(FLAG_OUT) || failed=1; \
+	    $(FLAG_KIT)/prove.sh $$name . $(FLAG_OUT) || failed=1; \
 	done; \
 	exit $$failed
