@@ -388,80 +388,105 @@ alike. The measured table per bank and partition, on the RTL and on the
 final netlists of both levels, is Lacewing-BIF pass-buffer latency, which
 make latency-netlist writes and which fails on any pair above 7 cycles.
 
-Revision 1.2 full-scale flags
-=============================
+Spare cells
+===========
 
-Revision 1.2 adds the registers ``FULL_SCALE_LOW`` and ``FULL_SCALE_HIGH``
-(Lacewing-BIF interface and register map, Control and status) as a
-functional ECO on the routed and filled top of release 1.1. The partitions
-keep their 1.1 layout and views, and no cell of 1.1 moves. The plan below
-and its estimate were set from the counts of the change. They were written
-down after the first trial runs of the edit and route stages, before the
-first sign-off run of the ECO.
+From revision 2.0 both levels carry spare cells, so that a later change of
+function can be made in the metal layers alone. The partition has 24 spare
+groups and the top 16. Spares serve no function until a fix uses them, and
+they are counted apart from the design's cells in every size figure.
 
-Placement of the new logic
---------------------------
+Spare group
+-----------
 
-The new logic stands in three places, listed below.
+Each group holds the cells listed below, in LVT, the main threshold flavour
+of both levels, and in sizes that synthesis uses. A group takes about
+1.55 um2, so the 24 groups of a partition add about 0.7 points of
+utilization within the 1.1 outline.
 
-======================  =====================================  =========================================
-Logic                   Place                                  Connection to 1.1
-======================  =====================================  =========================================
-32 detectors, three     free east half of the east band,       one stub on each code register's output
-cells each (two OR5     beside each beam's egress registers    net, which carries the complement of the
-and one OR3)                                                   code bit; where a code register stands
-                                                               across the channel, on the first net of
-                                                               its port path that reaches the band
-strobe inverter         east band, at the middle of the        one input on the strobe's east-band net,
-                        beams' rows                            between its INVx2 and the port buffer
-32 flags (SDFH) with    middle band at the mouth of the east   eight of the register block's ungated
-their set and clear     channel, 214 to 228 um east and 104    clock leaves, four flags each; the core
-logic                   to 122 um north                        reset through one new buffer
-clear and read decode   beside the address, request, write     one input on each register output net
-                        and read-wait registers of the APB
-                        bridge and register block
-read mux entries        beside each of the 16 low read data    an OR after the old read mux, before the
-                        registers                              register's D pin
-======================  =====================================  =========================================
+==============  ======  ==========================================
+Cell            Count   Use in a fix
+==============  ======  ==========================================
+``INVx2``       2       inverted output, polarity
+``BUFx4``       2       wire or fanout buffer
+``NAND2x1``     2       enable mux, decode
+``NOR2x1``      2       enable mux, decode
+``AOI22x1``     1       two-input mux with inversion
+``OAI22x1``     1       two-input mux with inversion
+``XOR2x1``      1       compare, invert under control
+``SDFHx1``      1       one register bit, in scan
+``TIELOx1``     1       ties every spare input of the group
+==============  ======  ==========================================
 
-Each detector gives the complement of strobe and full scale, the OR of the
-ten complemented code bits and of the complemented strobe, and its wire
-crosses the east channel to the flags. The channel has no rows, so these
-wires run unbuffered for about 105 um in it, on tracks of the 761 that were
-about half in use in 1.1. From the farthest beam a detect wire is about
-250 um long, with a cycle to spare. The strobe's port path gains one input
-and no wire, and each code register's output net a stub of a few um, so
-the output budgets of ``mod_code`` and ``mod_strobe`` keep their 1.1 margins
-up to a few ps. The east band gets no new clock sink, so the egress clock
-and the port skew stay as built.
+Every input of a combinational spare is tied low by its group's tie cell,
+its output stays unconnected, and it is marked dont_touch, so that repair
+and resizing leave it alone. The spare flop's D is tied low as well. Its
+clock comes from the clock of the unit that it serves, before the tree is
+built, so the tree hangs it on an ungated leaf near it, and its SE takes
+the scan enable. It is stitched into the nearest chain of that clock like
+any other flop, so a flop taken into use keeps its place in scan and its
+chain stays within one clock domain. The flops stay free of dont_touch,
+which the tree builder refuses on a sink.
 
-The flags join the scan chain that passes the register block's nearest
-flop, just ahead of it, ordered across their area. The chain grows by 32
-flops, an even number, so its polarity at ``scan_out`` is unchanged.
+Placement
+---------
 
-Estimate
---------
+A scripted step after global placement finds each group's place from the
+placed cells of the unit that it serves. A group stands at the unit's cell
+nearest to the centre of those cells, or of their part when a unit has
+several groups, and the legalizer then places its cells in the free sites
+around that point. The groups of each level are listed below.
 
-The estimate of the change is listed below. Sign-off of the ECO bounds each
-of the two figures at twice its estimate. The nets of 1.1 that gain a pin
-are the 320 code outputs, the strobe, the register outputs that the decode
-and the write data read, the core reset, the scan enable, the chain, eight
-clock leaves and the 16 read data inputs.
+==============  ======  ================================================  ==========
+Level           Groups  Served unit                                       Clock
+==============  ======  ================================================  ==========
+``beam_group``  8       gain stage of each beam (``g_gain``)              ``clk``
+``beam_group``  8       each seam-blend lane                              ``clk``
+``beam_group``  8       coverage of the rest of the logic, each at the    ``clk``
+                        logic cell farthest from every group so far
+``bif_top``     2       register block                                    ``clk``
+``bif_top``     1       APB bridge                                        ``pclk``
+``bif_top``     1       sweep sequencer                                   ``clk``
+``bif_top``     3       pass splitter and crossbar                        ``clk``
+``bif_top``     2       ingress band                                      ``clk``
+``bif_top``     2       egress band                                       ``clk``
+``bif_top``     1       facet gain table                                  ``clk``
+``bif_top``     4       one in each bank pin channel, as a member of      ``clk``
+                        that channel's placement region
+==============  ======  ================================================  ==========
 
-=================================================  =========  ============
-Part                                               Cells      Nets
-=================================================  =========  ============
-detectors and strobe inverter                      97         65 new
-flags, set and clear logic, write data inverters   112        112 new
-decode and read mux entries                        48         48 new
-wire, fanout and hold buffers                      about 140  about 140 new
-nets of 1.1 that gain a pin                                   about 380
-Total                                              about 400  about 750
-Bound in the sign-off configuration                800        1,500
-=================================================  =========  ============
+The pin channels take bank cells only, so a group there joins the
+channel's region, or the legalizer would move it out. Every part of the
+partition's logic is to have a group within about 25 um, and every top unit
+within about 40 um. The step writes the spare list (cell, kind, group, unit
+and place) beside each level's layout, and make check-spares measures these
+distances on the final layouts.
 
-The ECO added 315 cells and rerouted 738 nets, moved, resized and removed no
-cell of 1.1, and routed with no overflow and no violation (run 015). The
-code and strobe outputs kept over 140 ps of setup slack at SS, 10 and 13 ps
-less than in 1.1, because the strobe's inverter and the code nets' stubs
-load their drivers more than planned.
+Scan chains with spares
+-----------------------
+
+The spare flops add 24 flops to each partition, 12 to each of its chains,
+and 16 to the top, one of them on ``pclk``. Seen flat, the chains gain 112
+flops, about 14 in each of the eight core chains and one in the
+register-port chain. The chain table of revision 2.0 is listed below as
+planned. The lengths of the final netlists are given in the run record of
+revision 2.0.
+
+=====  ========  ==========================================  ======================
+Chain  Clock     Contents                                    Flops, planned
+=====  ========  ==========================================  ======================
+0..7   ``clk``   partition chain (2,434 or 2,435 flops with  about 3,017
+                 12 spares), then a share of the top's
+                 ``clk`` flops with their 15 spares
+8      ``pclk``  the top's ``pclk`` flops and the APB        80
+                 bridge's spare flop
+=====  ========  ==========================================  ======================
+
+Use in a fix
+------------
+
+A fix takes a group's cells by metal alone. It cuts the spare's tie
+connections, joins its inputs and output to the nets of the fix, and keeps
+the base layers, ports, pins and outline of revision 2.0. The wiring of a
+trial fix on the register block is described in the run record of
+revision 2.0.
