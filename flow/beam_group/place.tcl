@@ -4,6 +4,7 @@
 
 source flow/common/libraries.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/beam_group/config.tcl
@@ -28,6 +29,111 @@ set_layout_defaults
 # ============================================================================
 
 global_placement -timing_driven -density $place_density
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# One group beside each beam's gain stage and each seam-blend lane, then
+# eight where the logic lies farthest from every group placed so far
+set spare_list {}
+set clock_net  [port_net clk]
+set enable_net [port_net scan_en]
+set places     {}
+
+for {set beam 0} {$beam < 8} {incr beam} {
+    set place [central_place [unit_cells [list "g_gain\[$beam\]."]]]
+    create_spare_group [format g%02d [llength $places]] "gain\[$beam\]" $place $clock_net $enable_net NULL
+    lappend places $place
+}
+for {set lane 0} {$lane < 8} {incr lane} {
+    set place [central_place [unit_cells [list "u_seam_blend.g_lane\[$lane\]."]]]
+    create_spare_group [format g%02d [llength $places]] "lane\[$lane\]" $place $clock_net $enable_net NULL
+    lappend places $place
+}
+
+set logic {}
+foreach inst [unit_cells {""} {spare_}] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+        lappend logic [inst_centre $inst]
+    }
+}
+
+# Nearest place of each logic cell, as index and distance
+proc nearest_places {logic places} {
+    set result {}
+    foreach cell $logic {
+        lassign $cell x y
+        set best -1
+        set best_gap 1e18
+        set index 0
+        foreach place $places {
+            set gap [expr {hypot($x - [lindex $place 0], $y - [lindex $place 1])}]
+            if {$gap < $best_gap} {
+                set best $index
+                set best_gap $gap
+            }
+            incr index
+        }
+        lappend result [list $best $best_gap]
+    }
+    return $result
+}
+
+# Farthest-point choice, then a few rounds that move each coverage place
+# to the logic cell nearest the middle of the cells that it serves, which
+# shortens the longest distance. The best round is kept.
+set fixed [llength $places]
+for {set cover 0} {$cover < 8} {incr cover} {
+    set nearest [nearest_places $logic $places]
+    set farthest 0
+    for {set index 0} {$index < [llength $logic]} {incr index} {
+        if {[lindex $nearest $index 1] > [lindex $nearest $farthest 1]} {
+            set farthest $index
+        }
+    }
+    lappend places [lindex $logic $farthest]
+}
+for {set round 0} {$round < 6} {incr round} {
+    set nearest [nearest_places $logic $places]
+    for {set index $fixed} {$index < [llength $places]} {incr index} {
+        set xs {}
+        set ys {}
+        for {set cell 0} {$cell < [llength $logic]} {incr cell} {
+            if {[lindex $nearest $cell 0] == $index} {
+                lappend xs [lindex $logic $cell 0]
+                lappend ys [lindex $logic $cell 1]
+            }
+        }
+        if {$xs eq {}} {
+            continue
+        }
+        set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+        set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+        set best_gap 1e18
+        foreach cell $logic {
+            set gap [expr {hypot([lindex $cell 0] - $middle_x, [lindex $cell 1] - $middle_y)}]
+            if {$gap < $best_gap} {
+                set best_gap $gap
+                lset places $index $cell
+            }
+        }
+    }
+    set longest 0
+    foreach entry [nearest_places $logic $places] {
+        set longest [expr {max($longest, [lindex $entry 1])}]
+    }
+    puts [format "coverage round %d: longest distance to a group %.1f um" $round [ord::dbu_to_microns [expr {int($longest)}]]]
+    if {$round == 0 || $longest < $best_longest} {
+        set best_longest $longest
+        set best_places $places
+    }
+}
+set places $best_places
+for {set index $fixed} {$index < [llength $places]} {incr index} {
+    create_spare_group [format g%02d $index] cover [lindex $places $index] $clock_net $enable_net NULL
+}
+write_spare_list $results/reports/spares.tsv
 
 # ============================================================================
 # Scan chains

@@ -6,6 +6,7 @@ source flow/common/libraries.tcl
 source flow/common/checks.tcl
 source flow/common/regions.tcl
 source flow/common/reports.tcl
+source flow/common/spares.tcl
 source flow/bif_top/config.tcl
 
 set_thread_count 4
@@ -39,6 +40,41 @@ global_placement -timing_driven -routability_driven -density $place_density \
 
 # The scan inputs stay open until the chains are stitched behind the tree
 check_timing_setup */SI
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Groups by unit, each at the centre of its share of the unit's cells. The
+# APB bridge's flop takes pclk. Each bank pin channel gets a group as a
+# member of its region, since the legalizer keeps other cells out.
+set spare_list {}
+set enable_net [port_net scan_en]
+set group      0
+
+foreach {unit count clock prefixes exclusions} {
+    reg_block          2  clk   {u_reg_block.}              {u_reg_block.gen_facet}
+    apb_bridge         1  pclk  {u_apb_bridge.}             {}
+    sequencer          1  clk   {u_sequencer.}              {}
+    splitter_crossbar  3  clk   {u_splitter. u_crossbar.}   {}
+    ingress            2  clk   {u_ingress.}                {}
+    egress             2  clk   {u_egress.}                 {}
+    gain_table         1  clk   {u_reg_block.gen_facet}     {}
+} {
+    foreach place [unit_places [unit_cells $prefixes $exclusions] $count] {
+        create_spare_group [format g%02d $group] $unit $place [port_net $clock] $enable_net NULL
+        incr group
+    }
+}
+
+set block [ord::get_db_block]
+for {set channel 0} {$channel < 4} {incr channel} {
+    set region [$block findRegion "bank_channel_$channel"]
+    set place [central_place [$region getRegionInsts]]
+    create_spare_group [format g%02d $group] "channel\[$channel\]" $place [port_net clk] $enable_net $region
+    incr group
+}
+write_spare_list $results/reports/spares.tsv
 
 # ============================================================================
 # Repair and legalization
