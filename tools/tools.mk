@@ -136,3 +136,19 @@ reset-rtl:
 
 reset-netlist: reset-models
 	$(call check_simulation,$(CHECKS_WORK)/reset_netlist/cells.v $(TOP_NETLIST) $(PARTITION_NETLIST) -f tests/reset/bench.f --top reset_tb,$(CHECKS_WORK)/reset_netlist/sim.log)
+
+# ============================================================================
+# Trial fix
+# ============================================================================
+
+# The patched copy is synthesized from inside the copy, so the synthesis
+# script reads the patched sources by their usual paths
+build/bif_top_trial/synth/bif_top.v: tools/synth.tcl build/bif_top_trial/src/stamp
+	@mkdir -p $(@D)
+	@echo "synthesis of bif_top, trial fix"
+	@cd build/bif_top_trial/src && start=$$(date +%s); \
+	$(SYNTH) $(CURDIR)/tools/synth.tcl bif_top $(CURDIR)/$(@D) $(THREADS) "" > $(CURDIR)/$(@D)/synth.log 2>&1; \
+	status=$$?; \
+	echo "wall $$(( $$(date +%s) - start )) s" >> $(CURDIR)/$(@D)/synth.log; \
+	grep -E "ERROR|Error|FLOW-040|Vt share|^wall" $(CURDIR)/$(@D)/synth.log; \
+	exit $$status
