@@ -396,3 +396,4 @@ records:
 	    if grep -q -- "-dirty" $$source; then echo "records: $$source names a commit with local changes"; exit 1; fi; \
 	    cp $$source $$target; echo "records: $$target from $$source"; \
 	done
+include trial/trial.mk

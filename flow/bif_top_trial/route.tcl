@@ -1,0 +1,76 @@
+# ============================================================================
+# route.tcl  detailed routing of the trial fix's nets
+# ============================================================================
+
+source flow/common/libraries.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+source flow/bif_top/config.tcl
+source flow/bif_top/constraints.tcl
+source flow/bif_top_trial/config.tcl
+
+set_thread_count 4
+
+read_physical_views [list $bank_lef $partition_lef]
+read_corner_views $corners [list $bank_lib $partition_lib]
+read_db $trial_results/1_edit.odb
+apply_layout_hook
+
+set ::clock_tree_built 1
+read_top_constraints $::env(SDC)
+set_layout_defaults
+set_wire_rc -clock -layer $clock_rc_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+# Only the nets without wires are routed; the base layers stay as they are,
+# so no cell can be added or moved to repair what the route gives
+detailed_route -output_drc $trial_results/reports/2_route.drc \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+set stream [open $trial_results/reports/2_route.drc]
+set violations [regexp -all {violation type:} [read $stream]]
+close $stream
+puts "detailed route violations: $violations"
+check_antennas -report_file $trial_results/reports/2_route.antenna
+extract_for_timing $trial_results/parasitics/2_route.spef
+
+# ============================================================================
+# Paths of the fix
+# ============================================================================
+
+# Setup at SS and hold at FF into the spare flop and into the sequencer's
+# acceptance, on the routed wires
+set stream [open $trial_results/reports/used_spares.txt]
+set used [split [string trim [read $stream]] \n]
+close $stream
+set flop_pins {}
+foreach name $used {
+    if {[string match *_flop $name]} {
+        lappend flop_pins [get_pins $name/D]
+    }
+}
+set table [open $trial_results/reports/trial_paths.tsv w]
+foreach {group pins} [list hold_register $flop_pins acceptance [get_pins -of_objects [get_nets trial_enable_held_n] -filter "direction == input"]] {
+    set line [list $group]
+    foreach {delay corner} {max SS min FF} {
+        set paths [find_timing_paths -path_delay $delay -through $pins -corner $corner -group_path_count 1]
+        if {$paths eq {}} {
+            error "no $delay path through $group at $corner"
+        }
+        lappend line [format %.1f [get_property [lindex $paths 0] slack]]
+    }
+    puts $table [join $line \t]
+    puts "paths through $group: setup SS [lindex $line 1] ps, hold FF [lindex $line 2] ps"
+}
+close $table
+
+# ============================================================================
+# Results
+# ============================================================================
+
+report_stage $trial_results/reports/2_route
+write_db  $trial_results/2_route.odb
+write_def $trial_results/2_route.def
