@@ -172,6 +172,11 @@ proc stitch_chain {flops source_net out_port domain async_ports} {
     set old [$bterm getNet]
     $bterm disconnect
     $bterm connect $previous
+    # A net that keeps the port's name after the port has left it would
+    # read as the port's net in a netlist or parasitics file
+    if {$old ne "NULL" && [$old getName] eq $out_port && [llength [$old getBTerms]] == 0} {
+        $old rename "[string map {[ _ ] {}} $out_port]_chain"
+    }
     if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
         set loads 0
         foreach iterm [$old getITerms] {
