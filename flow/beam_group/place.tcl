@@ -54,8 +54,9 @@ for {set lane 0} {$lane < 8} {incr lane} {
 
 set logic {}
 foreach inst [unit_cells {""} {spare_}] {
-    if {![string match TAPCELL* [[$inst getMaster] getName]]} {
-        lappend logic [inst_centre $inst]
+    lassign [inst_centre $inst] x y
+    if {![string match TAPCELL* [[$inst getMaster] getName]] && [legal_spot $x $y NULL]} {
+        lappend logic [list $x $y]
     }
 }
 

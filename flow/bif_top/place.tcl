@@ -70,7 +70,7 @@ foreach {unit count clock prefixes exclusions} {
 set block [ord::get_db_block]
 for {set channel 0} {$channel < 4} {incr channel} {
     set region [$block findRegion "bank_channel_$channel"]
-    set place [central_place [$region getRegionInsts]]
+    set place [central_place [$region getRegionInsts] $region]
     create_spare_group [format g%02d $group] "channel\[$channel\]" $place [port_net clk] $enable_net $region
     incr group
 }

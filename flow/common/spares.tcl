@@ -52,9 +52,63 @@ proc unit_cells {prefixes {exclusions {}}} {
     return $cells
 }
 
+# Global placement leaves some cells in channels without rows or inside a
+# region that they don't belong to, where the legalizer would not keep a
+# group. A place is taken only where a row lies and, outside the group's
+# own region, no region.
+proc legal_spot {x y region} {
+    global spare_rows spare_regions
+    if {![info exists spare_rows]} {
+        set spare_rows [dict create]
+        foreach row [[ord::get_db_block] getRows] {
+            set box [$row getBBox]
+            dict lappend spare_rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+        }
+        set spare_regions {}
+        foreach other [[ord::get_db_block] getRegions] {
+            foreach box [$other getBoundaries] {
+                lappend spare_regions [list $other [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set on_row 0
+    set height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+    set first [tcl::mathfunc::min {*}[dict keys $spare_rows]]
+    set bottom [expr {$first + ($y - $first) / $height * $height}]
+    if {[dict exists $spare_rows $bottom]} {
+        foreach span [dict get $spare_rows $bottom] {
+            lassign $span left right top
+            if {$y < $top && $x >= $left && $x < $right} {
+                set on_row 1
+            }
+        }
+    }
+    if {!$on_row} {
+        return 0
+    }
+    foreach entry $spare_regions {
+        lassign $entry other left bottom right top
+        set inside [expr {$x >= $left && $x < $right && $y >= $bottom && $y < $top}]
+        if {$inside && $other ne $region} {
+            return 0
+        }
+    }
+    if {$region ne "NULL"} {
+        foreach entry $spare_regions {
+            lassign $entry other left bottom right top
+            if {$other eq $region && $x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+                return 1
+            }
+        }
+        return 0
+    }
+    return 1
+}
+
 # The cell nearest to the centre of the given cells, as a place that the
-# logic already uses
-proc central_place {cells} {
+# logic already uses. Clock gates are passed over, since the tree moves
+# them.
+proc central_place {cells {region NULL}} {
     if {$cells eq {}} {
         error "spare group without cells to serve"
     }
@@ -70,11 +124,17 @@ proc central_place {cells} {
     set best {}
     foreach inst $cells {
         lassign [inst_centre $inst] x y
+        if {[string match ICG* [[$inst getMaster] getName]] || ![legal_spot $x $y $region]} {
+            continue
+        }
         set gap [expr {hypot($x - $centre_x, $y - $centre_y)}]
         if {$best eq {} || $gap < $best_gap} {
             set best [list $x $y]
             set best_gap $gap
         }
+    }
+    if {$best eq {}} {
+        error "no legal place among [llength $cells] cells"
     }
     return $best
 }
