@@ -294,7 +294,24 @@ views: views-beam_group views-bif_top
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
 
 pictures: $(BG)/pictures/2_place.png $(BG)/pictures/6_final.png $(TOP)/pictures/2_place.png \
-          $(TOP)/pictures/6_final.png $(TOP)/pictures/congestion_3_cts.png
+          $(TOP)/pictures/6_final.png $(TOP)/pictures/congestion_3_cts.png \
+          $(BG)/pictures/spares.png $(TOP)/pictures/spares.png
+
+# Each level's final layout with its spare cells marked
+# $(call spare_picture,LEVEL,FOLDER,PIXELS_PER_UM)
+define spare_picture
+	@mkdir -p $(@D)
+	awk -F'\t' 'NR > 1 { print $$1 }' $(2)/reports/spares.tsv > $(2)/pictures/spares.txt
+	LEVEL=$(1) DEF=$(2)/6_final.def HIGHLIGHT=$(2)/pictures/spares.txt BOXES=$(2)/pictures/spares.csv \
+	    openroad -exit scripts/highlight_picture.tcl > $(2)/logs/picture_spares.log 2>&1
+	python3 scripts/highlight_picture.py $(2)/pictures/spares.csv $@ $(3)
+endef
+
+$(BG)/pictures/spares.png: $(BG)/6_final.odb scripts/highlight_picture.tcl scripts/highlight_picture.py
+	$(call spare_picture,beam_group,$(BG),8)
+
+$(TOP)/pictures/spares.png: $(TOP)/6_final.odb scripts/highlight_picture.tcl scripts/highlight_picture.py
+	$(call spare_picture,bif_top,$(TOP),4)
 
 $(BG)/pictures/%.png: $(BG)/%.odb
 	@mkdir -p $(@D)
@@ -396,4 +413,5 @@ records:
 	    if grep -q -- "-dirty" $$source; then echo "records: $$source names a commit with local changes"; exit 1; fi; \
 	    cp $$source $$target; echo "records: $$target from $$source"; \
 	done
+include tests/spares/spares.mk
 include trial/trial.mk
