@@ -16,6 +16,9 @@ MACRO_PREFIXES = ("fakeram_",)
 PHYSICAL_PREFIXES = ("TAPCELL_", "FILLER", "DECAP")
 
 
+SPARE_PREFIX = "spare_"
+
+
 def fail(message):
     print(f"FAIL scan shift: {message}")
     sys.exit(1)
@@ -584,6 +587,9 @@ def main():
     # Partition chains, then the top through them
     partition = modules["beam_group"]
     partition_chains, errors, partition_flops = trace_level(partition, cells, roles, {}, {})
+    for chain in partition_chains:
+        if chain:
+            chain["spares"] = sum(1 for name in chain["flops"] if name.startswith(SPARE_PREFIX))
     total_flops = partition_flops
     chains = partition_chains
     if arguments.level == "bif_top":
@@ -593,11 +599,25 @@ def main():
                                                 {"beam_group": partition},
                                                 {"beam_group": partition_chains})
         total_flops = top_flops + partition_flops * 4
+    # Spare flops on each chain, those of its partition segments included,
+    # and the members of each chain as stitched at this level
+    for chain in chains:
+        if chain:
+            chain["spares"] = sum(1 for name in chain["flops"] if name.startswith(SPARE_PREFIX))
+            for name, index in chain["segments"]:
+                chain["spares"] += partition_chains[index]["spares"]
+    with open(os.path.join(arguments.out, "chains.txt"), "w") as stream:
+        for chain_index, chain in enumerate(chains):
+            if chain:
+                for name in chain["flops"]:
+                    stream.write(f"{chain_index} {name}\n")
+                for name, index in chain["segments"]:
+                    stream.write(f"{chain_index} {name}/scan_in[{index}]..scan_out[{index}]\n")
     for chain_index, chain in enumerate(chains):
         if chain:
             print(f"chain {chain_index}  length {chain['length']:6d}  "
                   f"inverted {chain['inverted']}  clock {','.join(chain['clocks'])}  "
-                  f"partition segments {len(chain['segments'])}")
+                  f"partition segments {len(chain['segments'])}  spare flops {chain['spares']}")
     if errors:
         fail("; ".join(errors))
 
