@@ -339,11 +339,16 @@ puts "connections changed: [llength $changes], spare cells used: [llength $used]
 
 # Every net whose pins changed loses its wires and is routed again
 global_route -start_incremental
+set stream [open $trial_results/reports/wiring_before.tsv w]
 foreach net [dict values $touched] {
+    set length 0
     if {[$net getWire] ne "NULL"} {
+        set length [[$net getWire] getLength]
         odb::dbWire_destroy [$net getWire]
     }
+    puts $stream "[$net getName]\t[format %.2f [ord::dbu_to_microns $length]]"
 }
+close $stream
 file delete $trial_results/reports/1_edit.congestion
 global_route -end_incremental -congestion_report_file $trial_results/reports/1_edit.congestion
 set stream [open $trial_results/reports/touched_nets.txt w]

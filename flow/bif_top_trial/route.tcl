@@ -37,6 +37,25 @@ puts "detailed route violations: $violations"
 check_antennas -report_file $trial_results/reports/2_route.antenna
 extract_for_timing $trial_results/parasitics/2_route.spef
 
+# Wire length of each net that the fix touched, before and after
+set stream [open $trial_results/reports/wiring_before.tsv]
+set table [open $trial_results/reports/wiring.tsv w]
+puts $table "net\tbefore_um\tafter_um"
+set total_before 0.0
+set total_after 0.0
+foreach line [split [string trim [read $stream]] \n] {
+    lassign [split $line \t] name before
+    set net [[ord::get_db_block] findNet $name]
+    set after [expr {[$net getWire] eq "NULL" ? 0.0 : [ord::dbu_to_microns [[$net getWire] getLength]]}]
+    puts $table [format "%s\t%.2f\t%.2f" $name $before $after]
+    set total_before [expr {$total_before + $before}]
+    set total_after [expr {$total_after + $after}]
+}
+close $stream
+puts $table [format "total\t%.2f\t%.2f" $total_before $total_after]
+close $table
+puts [format "wire of the touched nets: %.1f um before, %.1f um after" $total_before $total_after]
+
 # ============================================================================
 # Paths of the fix
 # ============================================================================
