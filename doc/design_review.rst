@@ -17,7 +17,8 @@ held, and its fix is part of the specification. DR-15 records the review of
 the shared pair read registers, the one architecture change after the RTL
 freeze. DR-16 to DR-18 came from a review of revision 1.2, the full-scale
 flags made as an ECO on the signed-off top, against the specification, the
-plan and the released design.
+plan and the released design. DR-19 to DR-22 came from a review of the
+spare-cell plan and the new layout of revision 2.0 in the same way.
 
 The cases are listed below with the test or run that covers each. Results are
 kept in the run records, and a case whose covering run has not been made is
@@ -237,6 +238,62 @@ still open.
      - testbench run that clears in the strobe cycle and in the cycles
        around it, accepting either allowed outcome and requiring the flag
        when the set comes after the write
+
+   * - DR-19
+     - No spares in the pass buffer. The four bank pin channels are
+       placement regions that take bank cells only, so a group placed there
+       by query is moved out by the legalizer, and the far ends of the
+       south channels lie 84 um from the middle band's groups. A fix to a
+       pair read register would find its spares 26 to 84 um away along
+       channels full of bank buses.
+     - medium
+     - held
+     - One group in each pin channel, placed as a member of that channel's
+       region, and every top unit with a group within about 40 um.
+     - spare list and picture of the 2.0 top, make check-spares (each
+       channel group inside its region and a member of it, each unit's
+       distance to its nearest group)
+   * - DR-20
+     - No spare flop on ``pclk``. Every group's flop would take the nearest
+       ungated ``clk`` leaf, yet the APB bridge's 79 flops are on ``pclk``.
+       A fix that adds one bridge register would then fail equivalence and
+       crossings with a ``clk`` flop, or put a ``pclk`` flop into a ``clk``
+       chain.
+     - medium
+     - held
+     - A spare flop takes the clock of the unit that it serves and joins a
+       chain of that clock. The APB bridge's group has its flop on
+       ``pclk``, in chain 8.
+     - scan shift check of the 2.0 netlists, whose trace of chain 8 holds
+       the ``pclk`` spare, and crossings in sign-off
+   * - DR-21
+     - Too few spares for a per-beam fix. Every partition function is built
+       eight times, and one register on a spare flop takes most of a group.
+       Sixteen groups spread for coverage leave about seven near the gain
+       stages and the seam blend, so a fix that delays each beam's gain
+       switch by one beat finds half its groups 50 to 100 um away (a NAND2
+       at SS gives 72 ps into 11.5 fF against 28 ps into 2.9 fF, with
+       50 ps of slack).
+     - medium
+     - held
+     - Spares in eights at replicated units: 24 groups in the partition,
+       one beside each beam's gain stage, one beside each seam-blend lane
+       and eight for coverage.
+     - spare list and picture of the 2.0 partition, make check-spares (each
+       gain stage and lane group beside its unit)
+   * - DR-22
+     - Two figures of the plan were wrong. One group is about 1.55 um2 of
+       cells, so 16 groups are about 0.5 points of partition utilization,
+       not one. Seen flat, the chains and trees gain the spares of both
+       levels (80 flops with 16 groups a level, 10 a core chain), not 16.
+     - low
+     - held
+     - Figures restated for 24 and 16 groups: about 0.7 points in the
+       partition, 112 flops flat, about 14 a core chain and one on the
+       ``pclk`` chain. The chain table in the integration notes changes
+       with them.
+     - run record of revision 2.0 (utilization, spare cells and chain
+       lengths by level)
 
 Checked and found sound
 =======================

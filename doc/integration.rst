@@ -276,10 +276,8 @@ The 136 mW gives 1.76 W/mm2 over the die (estimate).
 Hand-off views
 ==============
 
-make views builds every view of the released revision from a clean
-checkout, those of the partition into ``build/beam_group`` and those of the
-revision 1.2 top into ``build/bif_top_eco``, and make views-1.1 those of
-the release 1.1 top into ``build/bif_top``. None of them is committed. They
+make views builds every view of both levels from a clean checkout, into
+``build/beam_group`` and ``build/bif_top``. None of them is committed. They
 are listed below with the make target and the check that each was held to.
 
 ==================  ==========================================  ====================================================

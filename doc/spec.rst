@@ -70,8 +70,14 @@ flag in ``FULL_SCALE_LOW`` or ``FULL_SCALE_HIGH`` at the end of that cycle
 (Lacewing-BIF interface and register map, Control and status). The flags
 are split over two registers of 16 bits because the register path carries 28
 bits. The revision was made as an ECO on the routed top of release 1.1, and
-the partitions keep their 1.1 layout (Lacewing-BIF integration notes,
-Revision 1.2 full-scale flags).
+the partitions kept their 1.1 layout.
+
+Revision 2.0 is a new set of base layers. The full-scale flags are part of
+its RTL, and both levels are laid out again with spare cells, so that a
+later change of function can be made in the metal layers alone. The
+partition's RTL is that of 1.1. Floorplans, pins, grids, clock structure,
+modes, constraints and port budgets are those of 1.1. The spare groups are
+described in Lacewing-BIF integration notes, Spare cells.
 
 Beam-group partition
 --------------------
