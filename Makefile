@@ -388,7 +388,7 @@ signoff: final-beam_group views-beam_group final-bif_top signoff/bif_top.feeds.t
 	$(SUBMAKE) ir-split || failed="$$failed ir-split"; \
 	$(SUBMAKE) check-floorplan || failed="$$failed floorplan"; \
 	$(SUBMAKE) check-overflow || failed="$$failed overflow"; \
-	$(SUBMAKE) check-spares || failed="$$failed spares"; \
+	$(SUBMAKE) check-spares check-spares-open || failed="$$failed spares"; \
 	$(SUBMAKE) views || failed="$$failed views"; \
 	$(SUBMAKE) liberty-check || failed="$$failed liberty-check"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
