@@ -7,6 +7,7 @@ include checks.mk
 include flat.mk
 include tests/mutants/mutants.mk
 include tests/flags/flags.mk
+include tests/bench_faults/bench_faults.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 

@@ -70,9 +70,9 @@ stays clean in Verilator and in the four-state simulator.
 Each run is one entry of plusargs and prints ``BENCH PASS`` or ``BENCH FAIL``
 as its verdict. After ``BENCH FAIL`` the bench calls ``$fatal``, so that the
 simulator exits with a nonzero status, because ``$finish`` exits with 0
-whatever its argument. The twelve runs together take 11 to 15 s in Verilator, well under
-the 40 s allowed. The runs are listed below with the review cases that
-they cover.
+whatever its argument. The twelve runs together take 11 to 16 s in Verilator,
+well under the 40 s allowed. The runs are listed below with the review cases
+that they cover.
 
 .. list-table::
    :header-rows: 1
@@ -302,16 +302,32 @@ below.
        ``FULL_SCALE_LOW`` is read in the first ``pclk`` cycle after the reset
        ends and ``FULL_SCALE_HIGH`` right after it, and both read 0 again
        after the register port's window. The same with both resets together,
-       ``FULL_SCALE_HIGH`` read first.
+       ``FULL_SCALE_HIGH`` read first. A third core reset in mid-sweep, again
+       with flags in both registers, takes clearing writes of both registers
+       and a read of ``FULL_SCALE_LOW``, which must all end with
+       ``apb_pslverr``. A clearing write of ``FULL_SCALE_HIGH`` starts in the
+       first ``pclk`` cycle after the reset ends and one of
+       ``FULL_SCALE_LOW`` follows it. Either may end with ``apb_pslverr``.
+       Both registers read 0 right after and again after the window. Sweeps
+       after the window then set flags in both registers, which read 1 until
+       a clearing write and 0 after it.
      - DR-16
    * - ``+test=apb_reset``
      - Two register-port resets with flags set in both registers, one
        register read in the first cycle after each reset ends and the other
-       right after it. The flags are kept.
+       right after it. The flags are kept. Then a register-port reset of 150
+       ns during a sweep in which every beam reaches full scale on one beat
+       only (section 3.8).
      - DR-16
    * - ``+test=random +seed=1``
      - The flags of random gains and settings, read at the end of the run.
      - none
+
+The flags are zero throughout a core reset and its register-port window,
+because the reset clears them and no sweep can start before ``ENABLE`` is
+written again. A clearing write there can therefore differ from the rule only
+in its response, in a flag that reads 1 afterwards, or in a later flag that it
+clears, and ``core_reset`` checks all three.
 
 The reference model holds the flags too. A sweep sets the flags of every beam
 that has a code of 1023 in any of its beats, a write clears the flags written
@@ -376,6 +392,32 @@ same edge (``FULL_SCALE_LOW``)      section 3.4 lies between offsets 2 and 3
 The last row is expected. Under the rule of the interface document, a strobe
 that ends at the edge where the clear acts falls between the setup phase and
 ``apb_pready``, where either outcome is allowed.
+
+The checks of the register-port reset with saturating strobes and of the
+clearing writes near a core reset were run against two further copies,
+which are kept as patches. The first drops the flags' set input while the
+register-port reset acts, as the core sees it through a synchronizer. The
+second ends writes during a core reset without ``apb_pslverr``. ``make
+bench-faults`` applies each patch to a copy of the RTL, runs one run and
+fails unless that run ends with ``BENCH FAIL`` and the error below.
+
+==================================  =========================================
+RTL                                 Result
+==================================  =========================================
+flag sets lost in a port reset      ``apb_reset`` ends with ``BENCH FAIL``,
+                                    error ``FULL_SCALE_LOW in the first cycle
+                                    after a register-port reset with
+                                    saturating strobes (0x02c) read
+                                    0x0000000f, flags 0x00f0 lost (set before
+                                    the read: 0x00ff)``
+writes in a core reset succeed      ``core_reset`` ends with ``BENCH FAIL``,
+                                    error ``APB write of 0x02c overlapped a
+                                    core reset but ended without
+                                    apb_pslverr``
+==================================  =========================================
+
+The first copy passes the two register-port resets that ``apb_reset`` made
+before, because no flag is set while they act.
 
 One-bit changes of the flag logic
 ---------------------------------
@@ -457,6 +499,31 @@ apply, a time-out or an induction that does not close counts as a failure.
 Bits 31..28 of the read data are added by the APB bridge and are not part of
 this proof. The full-scale detectors in ``egress`` and the outcome of a write
 near a saturating strobe at the ports are not covered by it either.
+
+Saturating strobes through a register-port reset
+------------------------------------------------
+
+At top gains, a pixel of 255 in column 0 alone reaches full scale in every
+beam, on the beat that carries column 0 after the beam's line delay and on no
+other. The staggers place these beats as listed below, 8 cycles apart within
+each set. The register-port pin falls when beat 560 strobes and stays low for
+150 ns, so the reset acts from about beat 580 to about beat 760.
+
+====================  =========  ===============  ===========================
+Beams                 Stagger    Saturating beat  Flag read after the reset
+====================  =========  ===============  ===========================
+0 to 3, 16 to 19      0 to 56    16 to 72         1
+4 to 7, 20 to 23      600 to     616 to 672       1
+                      656
+8 to 15, 24 to 31     1,400 to   1,416 to 1,472   0
+                      1,456
+====================  =========  ===============  ===========================
+
+``FULL_SCALE_LOW`` is read in the first ``pclk`` cycle after the reset ends and
+``FULL_SCALE_HIGH`` right after it, so both reads end near beat 1,000. Both
+registers read 0xFFFF after the sweep. The run fails unless the saturating
+beats fall as planned, before the reset has acted, between its action and
+the rising pin, and after both reads.
 
 Sign-off checks
 ===============
@@ -735,8 +802,8 @@ flag logic, bit 6 of beam 8's detector input inverted (all draw, number 15),
 and ``apb_reset`` caught it. Its survivors were 95 (``seam_reset`` of
 ``u_group2`` stuck low), 97 (``read_clear`` of the APB bridge stuck high in
 the enable of the read-data gate) and 109 (``window_valid`` of ``u_group2``
-without its reset). None of them lies in the flag logic, and they were not
-followed up.
+without its reset). None of them lies in the flag logic. They are followed
+up in section 4.3.
 
 The release 1.1 testbench, unchanged, still passes all twelve runs on the
 release 1.1 RTL with the release 1.1 sign-off configuration, in 13.6 s of
@@ -745,6 +812,102 @@ simulation.
 The sign-off runs of the ECO'd top also ran the twelve runs of the patched
 testbench on the synthesized netlist of the patched RTL and on the ECO's
 final netlist, and all 24 passed (run 015 and the release run).
+
+Survivors of the second draw
+----------------------------
+
+The second draw (``--seed 2``) was repeated on revision 2.0, whose RTL is the
+patched RTL of revision 1.2, before and after the testbench additions of
+section 3.3 for the two resets. The default draw was run once more after
+them. The figures are listed below.
+
+=================  ===============  ========  ========  ====================
+Draw               Testbench        All       Control   Survivors
+=================  ===============  ========  ========  ====================
+``--seed 2``       before           30 of 30  17 of 20  top 95, 97, 109
+``--seed 2``       after            30 of 30  17 of 20  top 95, 97, 109
+default            after            29 of 30  15 of 20  top 10 (all), 90, 93,
+                                                        95, 101, 105
+=================  ===============  ========  ========  ====================
+
+The twelve runs passed in each case, in 15.5 s of simulation in the last.
+The survivors of the default draw are those of section 4.2 with the same
+numbers. Top 95 of the second draw, ``seam_reset`` of ``u_group2`` stuck
+low, is the change that the seam-reset proof of section 4.1 finds equal in
+any partition (part. 95).
+
+Neither top 97 nor top 109 can be caught by a run that keeps to the
+interface document. Neither changes an output in a cycle where the document
+defines it, as long as each reset keeps to its 40 ns minimum. Each was therefore given to a proof, which compares the RTL as
+committed with a copy that carries the change. The copies are made from the
+RTL by the proof's own script, so the mutant copy of section 4.1 is left as
+it is. The results are listed below.
+
+=============  =========================  ==================================  ===================  ==============
+Mutant         Modules                    Compared                            Rules                Result
+=============  =========================  ==================================  ===================  ==============
+top 109        ``beam_group``             every output, and the SRAM pins     reset of 2 cycles    equal, 44 s
+                                          where they act                      or more
+top 97         ``apb_bridge`` (both       ``apb_prdata`` where                clock ratio and      equal, 118 s
+               sides), one ``reg_block``  ``apb_pready`` is high, every       reset lengths
+                                          other output
+=============  =========================  ==================================  ===================  ==============
+
+In top 109 ``window_valid`` follows ``beat_valid`` during a reset. The
+partition registers its reset once more, and its input stage still takes a
+beat at the edge that sets that register, so the mutant's ``window_valid``
+can be high in the second cycle of a reset. The stages after it are still
+held in reset then, and the line delays' output registers that it loads are
+loaded again before any stage reads them. A core reset is 40 ns or more, so
+the partition's reset lasts more than 40 cycles. The proof lets the reset input of the partition fall only for two
+cycles or more and leaves every other input free. It ran in ABC's
+``dprove``, with the line-delay SRAMs cut at their pins as for top 105.
+
+In top 97 the read-data register of the APB bridge loads the register
+block's read data in every ``pclk`` cycle instead of only at the capture and
+at the clear of a failed access. That read data changes only while the core
+serves an access, and no access is served between the capture and
+``apb_pready``, so ``apb_prdata`` is the same whenever ``apb_pready`` is
+high. Between transfers it differs, for example after a failed access or a
+register-port reset, where the committed RTL holds zero and the mutant shows
+the last word that the core read. The interface document defines
+``apb_prdata`` only while ``apb_pready`` is high, and no run checks it
+elsewhere. Both bridges and one register block run on one global clock, of
+which ``clk`` and ``pclk`` are free inputs. The register block is driven by
+the committed bridge, which is exact because the access outputs of the two
+bridges are compared too. The rules are that ``pclk`` rises only after 10
+rises of ``clk``, that each synchronized reset changes only at a rising edge
+of its own clock, and that the core's reset lasts 42 ``clk`` cycles or more
+and the register port's 4 ``pclk`` cycles or more, as a reset of 40 ns at
+the pin gives.
+
+Each proof was also run on bad inputs, which must end with a difference.
+
+=============  ===============================================  ======================
+Mutant         Bad input                                        Result
+=============  ===============================================  ======================
+top 109        resets of one cycle allowed                      different in frame 8,
+                                                                0 s
+top 97         ``apb_prdata`` compared in every cycle           different in frame
+                                                                283, 322 s
+top 97         the capture dropped from the gate's enable       different in frame
+               instead of the mutation                          584, 127 s
+top 97         no timing rules                                  different in frame 21,
+                                                                9 s
+=============  ===============================================  ======================
+
+The last bad input shows a weakness of the committed bridge that the rules
+exclude. With a register-port reset of one or two ``pclk`` cycles, and
+``clk`` barely faster than ``pclk``, the acknowledge of an access that the
+reset cut off is still in the port's synchronizer when the next access
+starts. The next access then takes the read data of the one before, while
+the mutant shows the new word. A register-port reset of 40 ns lasts long
+enough to clear the synchronizer. ``make mutant-window`` and ``make
+mutant-bridge`` repeat the two proofs, and ``make mutant-window-open`` and
+``make mutant-bridge-open`` the bad inputs. Each fails unless its outcome
+is the one listed here. The sign-off command still counts both mutants as
+survivors, because its own proof takes no input rules and compares
+``apb_prdata`` in every cycle.
 
 Left unchecked
 --------------
@@ -764,17 +927,11 @@ The following are not checked by the testbench:
   show, since they do not tell the core cycle in which a write acts. A copy
   of the RTL in which the clear wins passes every run (section 3.5). The
   rule is proved on ``reg_block`` instead (section 3.7).
-* register-port resets with saturating strobes still running. Those of the
-  ``apb_reset`` run fall after the sweeps have ended, so a flag lost in such
-  a reset could be set again before the read.
-* a clearing write of a flag register during a core reset or in the
-  register port's window after one. No run writes the flag registers there.
-* the survivors of a second draw of mutants on revision 1.2 (``--seed 2``),
-  top 97 (``read_clear`` of the APB bridge stuck high in the enable of the
-  read-data gate) and top 109 (``window_valid`` of ``u_group2`` without its
-  reset). Neither lies in the flag logic, and neither was followed up. The
-  sign-off command's own draw, which the sign-off record holds, does not
-  contain them.
+* ``apb_prdata`` outside the cycles in which ``apb_pready`` is high, which
+  the interface document leaves open. Top 97 of the second draw changes it
+  only there (section 4.3).
+* resets shorter than their 40 ns minimum. Top 109 of the second draw, and
+  the stale acknowledge of section 4.3, show only with such resets.
 
 Project scripts
 ===============

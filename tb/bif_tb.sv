@@ -3157,11 +3157,13 @@ module bif_tb;
     // ========================================================================
 
     task automatic test_core_reset();
-        int  id;
-        int  data;
-        bit  slverr;
-        int  expected;
-        real fall;
+        int    id;
+        int    data;
+        bit    slverr;
+        int    expected;
+        real   fall;
+        string outcome;
+        string where;
 
         reset_start(60.0);
         set_stagger(4, 9);
@@ -3284,6 +3286,56 @@ module bif_tb;
         wait_for_setup_edge_after(core_end_time + RESET_WINDOW);
         full_scale_check_both(" after both resets in mid-sweep");
         info("full-scale flags in both registers cleared by a core reset and by both resets in mid-sweep, read in the first cycle after");
+
+        // clearing writes while the core is in reset, which must fail
+        full_scale_load(13, id);
+        core_reset_fall();
+        fall = $realtime;
+        #40.0;
+        apb_op(1'b1, A_FULL_SCALE_LOW, 'hFFFF_FFFF, data, slverr, expected);
+        if (expected != ERR_ALWAYS)
+            fail("bench: FULL_SCALE_LOW write during the core reset was not judged as one");
+        apb_op(1'b1, A_FULL_SCALE_HIGH, 'h0000_FFFF, data, slverr, expected);
+        if (expected != ERR_ALWAYS)
+            fail("bench: FULL_SCALE_HIGH write during the core reset was not judged as one");
+        apb_op(1'b0, A_FULL_SCALE_LOW, 0, data, slverr, expected);
+        if (expected != ERR_ALWAYS)
+            fail("bench: FULL_SCALE_LOW read during the core reset was not judged as one");
+        while ($realtime < fall + 300.0)
+            @(posedge pclk);
+
+        // and in the register port's window, where either outcome is allowed
+        @(posedge pclk);
+        #0.5;
+        core_reset_rise();
+        apb_op(1'b1, A_FULL_SCALE_HIGH, 'hFFFF_FFFF, data, slverr, expected);
+        if (last_access_start < core_reset_end() || last_access_start > core_reset_end() + PCLK_PERIOD)
+            fail("bench: FULL_SCALE_HIGH write after the core reset did not start in the first pclk cycle");
+        if (expected != ERR_AFTER_RESET)
+            fail("bench: FULL_SCALE_HIGH write after the core reset was not judged as one in the window");
+        outcome = slverr ? "with apb_pslverr" : "cleanly";
+        info({"FULL_SCALE_HIGH write in the first pclk cycle after the core reset ended ", outcome});
+        apb_op(1'b1, A_FULL_SCALE_LOW, 'h0000_FFFF, data, slverr, expected);
+        outcome = slverr ? "with apb_pslverr" : "cleanly";
+        where   = (expected == ERR_AFTER_RESET) ? "inside" : "after";
+        info({"FULL_SCALE_LOW write right after it ended ", outcome, ", ", where, " the window"});
+        full_scale_check_both(" after clearing writes during a core reset and in its window");
+        wait_for_setup_edge_after(core_end_time + RESET_WINDOW);
+        full_scale_check_both(" after the register port's window");
+
+        // The failed writes left nothing behind, so flags set afterwards
+        // read 1 until a write after the window clears them.
+        full_scale_load(14, id);
+        finish_sweeps();
+        full_scale_check_both(" set after the core reset");
+        if (m_full_scale[15:0] == 0 || m_full_scale[31:16] == 0)
+            fail("bench: the sweeps after the core reset left a flag register empty");
+        reg_write(A_FULL_SCALE_LOW, 'hFFFF);
+        reg_write(A_FULL_SCALE_HIGH, 'hFFFF);
+        reg_expect(A_FULL_SCALE_LOW, 0, "FULL_SCALE_LOW after a clear once the window had passed");
+        reg_expect(A_FULL_SCALE_HIGH, 0, "FULL_SCALE_HIGH after a clear once the window had passed");
+        counters_check();
+        info("clearing writes of both flag registers during a core reset and in the register port's window after it, flags set and cleared again afterwards");
     endtask
 
     // Random doses at a facet gain of 4095 reach full scale on many beams,
@@ -3398,6 +3450,89 @@ module bif_tb;
             fail("bench: the register-port resets met an empty flag register");
         counters_check();
         info("full-scale flags in both registers kept through two register-port resets, read in the first cycle after each");
+
+        full_scale_through_port_reset();
+    endtask
+
+    // Saturating strobes through a register-port reset. Each beam reaches
+    // full scale on one beat only, beams 0 to 3 and 16 to 19 before the
+    // reset, beams 4 to 7 and 20 to 23 while it acts, and the others after
+    // both registers have been read in the first cycles after it.
+    task automatic full_scale_through_port_reset();
+        int        id;
+        int        sets_start [BEAMS];
+        int        sets_acted [BEAMS];
+        int        sets_rise  [BEAMS];
+        int        sets_read  [BEAMS];
+        bit [31:0] early;
+        bit [31:0] during;
+        bit [31:0] late;
+        int        rank;
+
+        early  = 32'h000F_000F;
+        during = 32'h00F0_00F0;
+        late   = ~(early | during);
+
+        // A pixel of 255 in column 0 alone, at FRACTION 128, gives a fresh
+        // dose of 128 and, after a FIRST sweep, a buffered dose of 127. At
+        // top gains both give 1023.
+        set_beam_gains(32'hFFFF_FFFF);
+        set_facet_gain(13, GAIN_TOP);
+        set_sweep(1, 16, 128, MODE_FIRST);
+        plan_stream(PIX_SINGLE, 255, 0, -1, 0);
+        start_sweep(13, id);
+        wait_done(id);
+        reg_write(A_FULL_SCALE_LOW, 'hFFFF);
+        reg_write(A_FULL_SCALE_HIGH, 'hFFFF);
+        reg_expect(A_FULL_SCALE_LOW, 0, "FULL_SCALE_LOW cleared before the sweep through a register-port reset");
+        reg_expect(A_FULL_SCALE_HIGH, 0, "FULL_SCALE_HIGH cleared before the sweep through a register-port reset");
+
+        // the saturating beat of each beam, 8 cycles apart within a set
+        burst_clear();
+        for (int b = 0; b < BEAMS; b++) begin
+            rank = b % 4 + 4 * (b / 16);
+            burst_add(1'b1, part_addr(b / 8, 8 + b % 8), early[b] ? 8 * rank : (during[b] ? 600 + 8 * rank : 1400 + 8 * rank));
+        end
+        burst_run();
+        set_sweep(1, 1480, 128, 0);
+        plan_stream(PIX_SINGLE, 255, 0, -1, 0);
+        sets_start = full_sets;
+        start_sweep(13, id);
+
+        // register-port reset from beat 560, 150 ns of pin low
+        while (!sw_abandoned[id] && sw_strobes[id] < 560)
+            @(posedge clk);
+        port_reset_fall();
+        repeat (3) @(posedge pclk);
+        sets_acted = full_sets;
+        #150.0;
+        @(posedge pclk);
+        #0.5;
+        sets_rise = full_sets;
+        port_reset_rise();
+        @(posedge pclk);
+        @(posedge pclk);
+        reg_check(A_FULL_SCALE_LOW, "FULL_SCALE_LOW in the first cycle after a register-port reset with saturating strobes");
+        if (last_access_start < port_func_time - 0.01 || last_access_start > port_func_time + 0.01)
+            fail("bench: FULL_SCALE_LOW read after the register-port reset did not start in its first pclk cycle");
+        reg_check(A_FULL_SCALE_HIGH, "FULL_SCALE_HIGH right after a register-port reset with saturating strobes");
+        sets_read = full_sets;
+
+        // the strobes fell where planned
+        for (int b = 0; b < BEAMS; b++) begin
+            if (early[b] && !(sets_acted[b] > sets_start[b] && sets_read[b] == sets_acted[b]))
+                fail($sformatf("bench: beam %0d did not reach full scale before the register-port reset alone", b));
+            if (during[b] && !(sets_acted[b] == sets_start[b] && sets_rise[b] > sets_acted[b]))
+                fail($sformatf("bench: beam %0d did not first reach full scale during the register-port reset", b));
+            if (late[b] && sets_read[b] != sets_start[b])
+                fail($sformatf("bench: beam %0d reached full scale before both flag registers were read", b));
+        end
+
+        finish_sweeps();
+        reg_expect(A_FULL_SCALE_LOW, 'hFFFF, "FULL_SCALE_LOW after the sweep through a register-port reset");
+        reg_expect(A_FULL_SCALE_HIGH, 'hFFFF, "FULL_SCALE_HIGH after the sweep through a register-port reset");
+        counters_check();
+        info("full-scale flags set before and during a register-port reset with saturating strobes, read in the first cycle after it, and none set early");
     endtask
 
     // ========================================================================

@@ -52,3 +52,20 @@ mutant-proofs-open: $(OPEN_PROOFS:%=mutant-proof-%)
 
 mutant-proof-%: $(MUTANT_OUT)/formal/stamp
 	@$(MUTANT_KIT)/prove.sh $* $(MUTANT_OUT) $(MUTANT_LIMIT)
+
+# Top 109 and top 97 of the second draw, and their bad inputs
+.PHONY: mutant-window mutant-window-open mutant-bridge mutant-bridge-open
+
+mutant-window: $(MUTANT_OUT)/formal/stamp
+	@$(MUTANT_KIT)/window.sh rule $(MUTANT_OUT) $(MUTANT_LIMIT)
+
+mutant-window-open: $(MUTANT_OUT)/formal/stamp
+	@$(MUTANT_KIT)/window.sh open $(MUTANT_OUT) $(MUTANT_LIMIT)
+
+mutant-bridge:
+	@$(MUTANT_KIT)/bridge.sh rule $(MUTANT_OUT) $(MUTANT_LIMIT)
+
+mutant-bridge-open:
+	@failed=0; for case in open capture free; do \
+	    $(MUTANT_KIT)/bridge.sh $$case $(MUTANT_OUT) $(MUTANT_LIMIT) || failed=1; \
+	done; exit $$failed
