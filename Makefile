@@ -382,6 +382,8 @@ signoff: final-beam_group views-beam_group final-bif_top signoff/bif_top.feeds.t
 	signoff run signoff/beam_group.toml -j $(SIGNOFF_JOBS) || failed="$$failed beam_group"; \
 	signoff run signoff/bif_top.toml -j $(SIGNOFF_JOBS) || failed="$$failed bif_top"; \
 	$(SUBMAKE) flag-proof flag-proof-open || failed="$$failed flag-proof"; \
+	$(SUBMAKE) mutant-window mutant-window-open mutant-bridge mutant-bridge-open || failed="$$failed mutant-proofs"; \
+	$(SUBMAKE) bench-faults || failed="$$failed bench-faults"; \
 	$(SUBMAKE) -k checks PARTITION_NETLIST=$(BG)/final.v TOP_NETLIST=$(TOP)/final.v || failed="$$failed checks"; \
 	$(SUBMAKE) latency-netlist || failed="$$failed latency"; \
 	$(SUBMAKE) clock-reports || failed="$$failed clock-reports"; \

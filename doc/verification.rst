@@ -233,11 +233,12 @@ The boundary lay between offsets 2 and 3 in every run made, at several
 Full-scale flags
 ----------------
 
-Revision 1.2 adds ``FULL_SCALE_LOW`` and ``FULL_SCALE_HIGH`` (Lacewing-BIF
-interface and register map, Control and status). The testbench and the
-reference model of the revision are patches to those of release 1.1, applied
-with the RTL patch to a copy of the release 1.1 sources by ``make
-eco-sources``. Every result in this section was taken on that copy.
+Revision 1.2 added ``FULL_SCALE_LOW`` and ``FULL_SCALE_HIGH`` (Lacewing-BIF
+interface and register map, Control and status). In revision 1.2 the
+testbench, the reference model and the RTL of the flags were patches applied
+to a copy of the release 1.1 sources, and the results of this section up to
+section 3.7 were taken on that copy. Revision 2.0 carries the same files in
+``rtl/``, ``tb/`` and ``model/``.
 
 The scoreboard keeps one flag for each beam. A strobe whose expected code for
 the beam is 1023 sets the flag, and the time of that strobe is kept. A core
@@ -991,9 +992,19 @@ listed below.
        that must fail (section 3.7).
      - proved
      - DR-16, DR-18
+   * - spare cells
+     - The spare list of each level against its final layout: every group
+       complete, placed and tied as planned, every partition logic cell
+       within 25 um of a group, each gain stage and seam-blend lane with a
+       group within 5 um of its cells, each top unit's centre within 40 um
+       of a group, each channel group inside its region, and no group moved
+       more than 10 um by legalization.
+     - as planned
+     - DR-19, DR-21
 
-Revision 1.2 is checked by the same scripts on its top with the 1.1
-partition, and its RTL runs take the patched copy (make checks-bif_top_eco).
+Revision 2.0 is checked by the same scripts on both of its levels. The
+spare cells of both levels are measured by make check-spares, whose
+thirteen bad inputs must each fail (make check-spares-open).
 
 The benches of the scan shift, four-state reset and pass-buffer latency
 simulations print their verdict and end in ``$fatal`` on a failure, so that
@@ -1014,9 +1025,7 @@ Each landing runs the checks below, which aim at 20 minutes in total:
 * the command's early check on each level, on its placed layout or else its
   synthesized netlist
 * the floorplan rules script
-* for revision 1.2, the patched copy's model tests, the full-scale flag
-  proof and its bad inputs, and the sign-off command's lock, design, bench
-  and mutant checks on the patched sources
+* the full-scale flag proof and its bad inputs
 
 The full sign-off runs outside CI. It rebuilds each level from a clean
 checkout to GDS and runs the command and the project's scripts. The design is
