@@ -202,14 +202,15 @@ leaf together, and each partition's two chains after its placement.
 =====  ===============================  ========  ===============================================  ======
 Chain  Ports                            Clock     Contents                                         Flops
 =====  ===============================  ========  ===============================================  ======
-0..7   ``scan_in[k]``, ``scan_out[k]``  ``clk``   for chain k = 2g + j, chain j of partition g     2,999
-                                                  (2,422 or 2,423 flops), then a share of the      to
-                                                  top's ``clk`` flops (576 or 577)                 3,000
-8      ``scan_in[8]``, ``scan_out[8]``  ``pclk``  the top's ``pclk`` flops                         79
+0..7   ``scan_in[k]``, ``scan_out[k]``  ``clk``   for chain k = 2g + j, chain j of partition g     3,017
+                                                  (2,434 or 2,435 flops), then a share of the      to
+                                                  top's ``clk`` flops (582 or 583)                 3,018
+8      ``scan_in[8]``, ``scan_out[8]``  ``pclk``  the top's ``pclk`` flops                         80
 =====  ===============================  ========  ===============================================  ======
 
-All flops are scan flops (ASAP7's SDFH, whose only output is inverted, so
-each chain inverts at every flop), and each clock gate takes ``scan_en`` as
+The counts include the spare flops (section Spare cells). All flops are
+scan flops (ASAP7's SDFH, whose only output is inverted, so each chain
+inverts at every flop), and each clock gate takes ``scan_en`` as
 its test enable. Shift runs at 100 MHz with both clocks at 10 ns. make
 checks shifts a pattern through every chain of the final netlists.
 
@@ -467,8 +468,9 @@ The spare flops add 24 flops to each partition, 12 to each of its chains,
 and 16 to the top, one of them on ``pclk``. Seen flat, the chains gain 112
 flops, about 14 in each of the eight core chains and one in the
 register-port chain. The chain table of revision 2.0 is listed below as
-planned. The lengths of the final netlists are given in the run record of
-revision 2.0.
+planned. The final netlists have the lengths of the table in section Scan,
+and the spare flops of each chain are given in the run record of revision
+2.0.
 
 =====  ========  ==========================================  ======================
 Chain  Clock     Contents                                    Flops, planned
@@ -483,8 +485,13 @@ Chain  Clock     Contents                                    Flops, planned
 Use in a fix
 ------------
 
-A fix takes a group's cells by metal alone. It cuts the spare's tie
-connections, joins its inputs and output to the nets of the fix, and keeps
-the base layers, ports, pins and outline of revision 2.0. The wiring of a
-trial fix on the register block is described in the run record of
-revision 2.0.
+A fix takes a group's cells by metal alone. It clears the dont_touch mark of
+the spares that it takes and of the group's tie net, since the database
+refuses to reconnect a marked cell, cuts the spares' tie connections, joins
+their inputs and outputs to the nets of the fix, and keeps the base layers,
+ports, pins and outline of revision 2.0. A taken flop keeps its clock, its
+scan enable and its place in the chain, and only its D pin moves. No cell can
+be added, so a fix has no hold buffer, and a net that it reads is best taken
+from the copy of the signal, after buffers or inverters, that passes
+nearest the group. The trial fix of the run record of revision 2.0 took six
+cells of one group at the register block in this way.
