@@ -35,3 +35,6 @@ eco-1,bif_top_eco,signoff,318daf2,318daf2,40.1,0,6.0,0,0,17965,2960.2,12.9,1.8,0
 rel-3,beam_group,signoff,c1ee517,49a2193,50.3,0,5.8,0,0,18492,3056.5,58.9,3.0,release
 rel-3,bif_top,signoff,c1ee517,49a2193,41.5,0,6.0,0,0,17650,2921.3,12.7,1.6,release
 rel-3,bif_top_eco,signoff,e5567bb,49a2193,40.1,0,6.0,0,0,17965,2960.2,12.9,1.8,release
+spr-1,beam_group,signoff,f029df1,a6705cc,66.6,0,6.2,0,0,18785,3092.8,59.6,2.3,016-revision-2.0
+spr-1,bif_top,signoff,f029df1,a6705cc,49.3,0,4.4,0,0,17797,2967.9,12.9,5.0,016-revision-2.0
+spr-1,bif_top_trial,signoff,f029df1,a6705cc,48.0,0,4.4,0,0,17797,2967.9,12.9,5.0,016-revision-2.0

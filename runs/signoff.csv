@@ -26,3 +26,17 @@ bif_top,setup_slack_ns,0.049264
 bif_top,synth_cells,13432
 bif_top,timed_endpoints,22870
 bif_top,wire_length_um,344285
+bif_top_trial,bench_codes_per_cycle,32
+bif_top_trial,cell_area_um2,2967.95
+bif_top_trial,core_area_um2,77392
+bif_top_trial,die_area_um2,77392
+bif_top_trial,excepted_endpoints,2560
+bif_top_trial,exceptions,14
+bif_top_trial,hold_slack_ns,0.004394
+bif_top_trial,max_delays_ns,0.941
+bif_top_trial,period_ns,0.941
+bif_top_trial,power_mw,278.94
+bif_top_trial,setup_slack_ns,0.048032
+bif_top_trial,synth_cells,13478
+bif_top_trial,timed_endpoints,22872
+bif_top_trial,wire_length_um,344314
