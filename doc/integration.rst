@@ -57,24 +57,24 @@ arcs of its Liberty views include the clock insertion delay.
 
 The insertion delay and skew of each clock at the registers of the final
 layouts are listed below in ps (Lacewing-BIF clock report, release run of
-commit 4889b46). Latency is the middle of the early and late arrival at a
+commit 2ed315f). Latency is the middle of the early and late arrival at a
 register's clock pin. The shift mode gives the same figures.
 
 ==========  =====  ======  =========  ============  ========  ====
 Level       Clock  Corner  Registers  Min           Mean      Skew
 ==========  =====  ======  =========  ============  ========  ====
-bif_top     clk    SS      4,615      364.9         381.6     45.2
-bif_top     clk    FF      4,615      211.2         222.7     24.9
-bif_top     pclk   SS      79         144.5         148.2     5.2
-bif_top     pclk   FF      79         78.9          87.7      10.9
-beam_group  clk    SS      4,845      219.0         231.9     22.1
-beam_group  clk    FF      4,845      125.7         136.3     17.7
+bif_top     clk    SS      4,662      367.3         393.9     57.2
+bif_top     clk    FF      4,662      214.7         231.7     31.0
+bif_top     pclk   SS      80         171.5         175.6     7.7
+bif_top     pclk   FF      80         93.6          97.4      7.8
+beam_group  clk    SS      4,869      209.2         229.8     40.1
+beam_group  clk    FF      4,869      121.0         136.0     33.0
 ==========  =====  ======  =========  ============  ========  ====
 
 Each partition copy hangs on a tap of the top's tree, which lands the mean
-latency of its registers within 11 ps of the mean of the top's own. The
+latency of its registers within 13 ps of the mean of the top's own. The
 SRAMs at both levels are clocked from an earlier net of the tree than their
-port registers. The leads are -0.6 to 47.9 ps at FF and 6.9 to 78.8 ps at
+port registers. The leads are 0.0 to 45.6 ps at FF and 4.4 to 76.5 ps at
 SS, each within the window between hold at the SRAM inputs and hold at the
 read registers that Lacewing-BIF design specification, SRAM clock lead
 derives.
@@ -336,38 +336,39 @@ checked again against these rules.
 Flat timing
 ===========
 
-The top of revision 1.2 was timed flat with the final netlists and
+The top of revision 2.0 was timed flat with the final netlists and
 extracted parasitics of both levels, each partition copy under its own
 instance path, in func and shift at SS and FF, by make flat-timing in the
-release run of commit 49a2193. The full reports and the worst path of each
+release run of commit 2ed315f. The full reports and the worst path of each
 class are in Lacewing-BIF flat timing, and every class passes. The worst
 slack through each partition port group and placement is listed below in
 ps, as setup at SS and hold at FF in func mode. The scan outputs keep at
-least 25.6 ps of hold.
+least 17.7 ps of hold.
 
 ===========  =========  ===============  ===============  ===============  ===============
 Group        Direction  u_group0         u_group1         u_group2         u_group3
 ===========  =========  ===============  ===============  ===============  ===============
-cfg_addr     input      366.2 / 100.8    367.7 / 98.4     362.0 / 103.3    362.9 / 104.4
-cfg_read     input      590.8 / 73.1     598.0 / 70.0     628.7 / 63.8     636.5 / 63.1
-cfg_wdata    input      453.9 / 87.2     455.5 / 85.6     480.0 / 74.6     479.4 / 75.0
-cfg_write    input      597.7 / 71.8     547.3 / 93.0     622.8 / 66.9     644.6 / 60.6
-fct_gain     input      422.4 / 110.9    418.2 / 108.9    501.0 / 69.5     497.6 / 71.9
-fct_load     input      508.5 / 107.8    505.5 / 110.5    581.3 / 82.9     602.5 / 76.0
-grp_data     input      597.2 / 43.6     584.5 / 45.0     573.1 / 48.2     574.5 / 46.3
-grp_first    input      663.6 / 43.3     629.6 / 63.3     643.0 / 58.6     639.4 / 59.4
-grp_seam     input      530.2 / 100.7    556.5 / 87.4     633.5 / 59.8     637.3 / 60.4
-grp_valid    input      632.3 / 55.7     670.0 / 46.6     645.9 / 57.3     644.9 / 57.0
-rst_n        input      324.3 / 175.2    328.9 / 176.6    394.4 / 150.0    393.7 / 148.7
-cfg_rdata    output     458.5 / 74.2     461.5 / 76.8     431.8 / 78.7     459.7 / 76.2
-code_data    output     398.3 / 102.2    456.9 / 46.9     664.4 / 18.6     561.7 / 32.8
-code_strobe  output     420.1 / 98.6     356.8 / 213.4    568.0 / 116.8    546.5 / 123.8
+cfg_addr     input      355.7 / 104.3    374.1 / 91.1     379.5 / 97.5     380.7 / 96.3
+cfg_read     input      586.8 / 81.0     587.7 / 69.7     594.7 / 81.1     625.1 / 69.0
+cfg_wdata    input      343.9 / 110.6    365.4 / 97.2     462.0 / 89.7     462.6 / 89.8
+cfg_write    input      585.8 / 81.8     580.8 / 72.0     578.0 / 88.5     620.5 / 70.9
+fct_gain     input      339.8 / 124.8    338.6 / 111.3    433.7 / 69.1     484.2 / 79.1
+fct_load     input      485.2 / 125.3    505.3 / 108.6    585.8 / 76.6     560.1 / 87.3
+grp_data     input      598.5 / 48.5     628.4 / 40.9     601.0 / 40.0     582.0 / 48.6
+grp_first    input      595.2 / 76.0     614.3 / 60.8     605.7 / 62.2     634.7 / 52.2
+grp_seam     input      662.8 / 52.7     539.0 / 102.1    679.8 / 35.9     675.4 / 39.6
+grp_valid    input      620.4 / 66.3     644.6 / 49.2     644.3 / 46.8     630.0 / 54.4
+rst_n        input      304.8 / 209.0    318.5 / 198.2    457.9 / 137.0    406.1 / 158.9
+cfg_rdata    output     539.9 / 64.5     471.2 / 78.2     472.3 / 85.6     493.1 / 70.5
+code_data    output     462.1 / 61.4     480.3 / 52.4     661.6 / 28.8     570.2 / 27.1
+code_strobe  output     476.6 / 77.1     514.3 / 149.8    574.2 / 115.0    511.1 / 144.6
 ===========  =========  ===============  ===============  ===============  ===============
 
-The worst setup slack of the flat hierarchy is +28.9 ps, on the ingress at
-SS, and the worst hold slack +3.1 ps, from ``apb_paddr[3]`` at FF in shift
-mode. Every partition port group keeps at least 324 ps of setup and 18.6 ps
-of hold in every placement, so the one set of budgets holds in all four.
+The worst setup slack of the flat hierarchy is +37.7 ps, on the ingress at
+SS, and the worst hold slack +5.6 ps, on the scan path from a spare flop of
+the top, at FF in func mode. Every partition port group keeps at least 305 ps of setup
+and 27.1 ps of hold in every placement, so the one set of budgets holds in
+all four.
 
 Registers
 =========

@@ -166,7 +166,8 @@ Sign-off
 The sign-off figures of revision 2.0 are listed below beside those of
 release 1.2, whose top was the ECO'd top on the 1.1 partition. Setup and
 hold come from the sign-off runs, flat timing from make flat-timing, with
-both levels' final netlists and parasitics.
+both levels' final netlists and parasitics, and the drops from the release
+run, in which both levels were signed off in one build.
 
 ==============================  ==============  ==============
 Figure                          Revision 2.0    Release 1.2
@@ -178,6 +179,8 @@ top hold (ps)                   +4.4            +6.0
 flat setup at SS (ps)           +37.7           +28.9
 flat hold (ps)                  +5.6            +3.1
 partition power (mW)            52.0            52.0
+partition IR drop, VDD and VSS  0.40%, 0.18%    0.26%, 0.23%
+top IR drop, VDD and VSS        1.81%, 2.06%    1.79%, 2.06%
 top power with partitions (mW)  278.9           279.2
 SLVT share, partition and top   2.3% and 5.0%   3.0% and 1.8%
 ==============================  ==============  ==============
@@ -198,7 +201,12 @@ run of the partition the top's figures were recorded with ``--record``
 release run signs off both levels in one build.
 
 No figure fell by more than 5 ps. The top's hold fell by 1.6 ps, to
-+4.4 ps. The top's SLVT share
++4.4 ps. The partition's VDD drop rose from 0.26% to 0.40% (limit 0.5%);
+its worst point is now a trunk buffer of the clock tree,
+``clkbuf_1_0__f_clk`` at (35.3, 69.9) um, with 2.79 mV, where it was a leaf
+buffer in 1.2. The partition's power is unchanged, and the drop was not
+traced further. Summed with the top's, the drop is 2.21% and 2.24%, within
+the 3% of the specification. The top's SLVT share
 rose from 1.8% to 5.0%, within the 32% of the specification, because the
 flags and their read path were now repaired with the rest of the top; the
 cells that changed Vt were not traced one by one.
