@@ -4,6 +4,168 @@ Lacewing-BIF release record
 
 .. sectnum::
 
+Release 2.0
+===========
+
+Release 2.0 of Lacewing-BIF is commit ``2ed315f``. It is a new set of
+base layers. The full-scale flags of release 1.2 are part of its RTL, model
+and testbench, and both levels, the partition ``beam_group`` and the top
+``bif_top``, are laid out again from the RTL with spare cells, following
+Lacewing-BIF integration notes, Spare cells, and review cases DR-19 to
+DR-22. Floorplans, outlines, pins, grids, clock structure, modes,
+constraints, port budgets and limits are those of release 1.1.
+
+The release run was one ``make signoff`` from a clean clone of that commit.
+It rebuilt both levels from the sources to GDS, signed both off, and ran
+every project check. Both final DEFs came out identical, byte
+for byte, to those of the working build in which run 016 was made, and the
+run left the clone's checkout as it was.
+
+**The design is signed off.** Both levels give SIGNOFF PASS, in the
+release run and in ``signoff run --release`` on the same build, and every
+project check passed. The release run took 71 minutes and ended with
+``make signoff: every step of revision 2.0 passed``.
+
+Sign-off runs
+-------------
+
+The runs of the release are listed below.
+
+=========================================  ==========  ===========================================
+Run                                        Level       Verdict
+=========================================  ==========  ===========================================
+``signoff run signoff/beam_group.toml``    beam_group  SIGNOFF PASS, 28 checks passed
+``signoff run signoff/bif_top.toml``       bif_top     SIGNOFF PASS, 29 checks passed
+``signoff run ... --release``              beam_group  SIGNOFF PASS, 28 checks passed
+``signoff run ... --release``              bif_top     SIGNOFF PASS, 29 checks passed
+=========================================  ==========  ===========================================
+
+The lock check is not applicable in a clean clone, which holds no copy of
+the locked limits. The ``--release`` runs ran on the release build after
+the release run.
+
+Change
+------
+
+The change has three parts, described in run 016 and in the documents.
+
+* Sources: the RTL, model and testbench of revision 1.2, benched from the
+  patches of that release, are the sources in ``rtl/``, ``model/`` and
+  ``tb/``. The ECO's patches, stages and configuration left the
+  repository. The testbench also checks a register-port reset while
+  saturating strobes run and clearing writes during a core reset and in the
+  port window after one, and top mutants 97 and 109 of the second draw are
+  proved equal under the interface's rules, each with bad inputs that fail.
+* Spare cells: a stage after global placement at each level places 24
+  groups of 13 cells in the partition and 16 at the top by query from the
+  units that they serve, ties their inputs, hangs each spare flop on its
+  unit's clock and stitches it into a chain of that clock, and writes the
+  spare list. make check-spares holds the final layouts to the plan.
+* Layout and sign-off of both levels on the 1.1 floorplans.
+
+The figures of the release run are listed below beside those of release
+1.2.
+
+=================================  ======================  ======================
+Figure                             1.2                     2.0
+=================================  ======================  ======================
+partition setup, hold (ps)         +50.3, +5.8             +66.6, +6.2
+top setup, hold (ps)               +40.1, +6.0             +49.3, +4.4
+flat setup, hold (ps)              +28.9, +3.1             +37.7, +5.6
+placed cells, partition            18,492                  18,785 (18,473 without
+                                                           the 312 spares)
+placed cells, top                  17,965                  17,797 (17,589 without
+                                                           the 208 spares)
+partition utilization              58.9%                   59.6% (58.9% without
+                                                           spares)
+partition IR drop, VDD, VSS       0.26% and 0.23%         0.40% and 0.18%
+top IR drop, VDD, VSS             1.79% and 2.06%         1.81% and 2.06%
+static IR drop, summed, VDD, VSS   2.05% and 2.29%         2.21% and 2.24%
+SLVT share, partition and top      3.0% and 1.8%           2.3% and 5.0%
+scan chains, flops                 2,999 to 3,000 and 79   3,017 to 3,018 and 80
+                                   (one chain 609 in 1.2)
+=================================  ======================  ======================
+
+Trial of the spares
+-------------------
+
+Before the release, a fix was made on a copy of the routed 2.0 top, outside
+the release (run 016). A ``HOLD`` bit of ``CTRL``, with its enable logic,
+was wired onto six cells of one register-block spare group by metal alone,
+and its own sign-off configuration, which includes the top's limits
+unchanged and keeps base layers, ports, pins, pin order and outline, gave
+SIGNOFF PASS: ``frozen`` 0 changes and 11 nets rerouted, ``equiv`` every
+register and macro input proved against the patched RTL, ``routing`` and
+``drc`` 0 violations. The fix cost 28.9 um of wire on 11 nets. The spare
+plan was kept as it was; the integration notes gained what a fix must do.
+
+Project checks
+--------------
+
+The project's own checks in the release run are listed below.
+
+===========================  =================================================  ========
+Check                        What it holds                                      Result
+===========================  =================================================  ========
+make flag-proof              the flag rule on the register block, and three     pass
+                             bad inputs that fail
+make mutant-window,          top 109 and top 97 proved equal under the          pass
+mutant-bridge                interface's rules, and their bad inputs fail
+make bench-faults            the testbench's two new checks fail on their bad   pass
+                             copies
+make checks                  scan shift through all 11 chains of both levels    pass
+                             with the spare flops, four-state reset on the
+                             RTL and the final netlists, SLVT share
+make latency-netlist         7 cycles from every bank to every partition, RTL   pass
+                             and final netlists
+make clock-reports           every SRAM clock lead within its window            pass
+make flat-timing             flat timing of the top with the four partitions,   pass
+                             every driven net annotated
+ir_split.py                  drop of both levels within 3% per rail (2.21% and  pass
+                             2.24%)
+check_floorplan.tcl          utilization, channels, pin sides, layers, scan     pass
+                             rules
+make check-overflow          no global-route overflow at either level           pass
+make check-spares            spares of both levels against the plan, and its    pass
+                             thirteen bad inputs fail
+make views                   both LEF abstracts against their DEFs              pass
+make liberty-check           both levels' Liberty views against flat timing     pass
+                             within 10 ps
+===========================  =================================================  ========
+
+The records that these checks wrote (the clock report, the latency table and
+the flat-timing summary) name commit ``2ed315f`` and were published
+with make records.
+
+Closed and open
+---------------
+
+Closed in this release: the full-scale flags in the RTL, the spare cells of
+both levels, the test debts of 1.2 (the two bench cases and top mutants 97
+and 109), and review cases DR-19 to DR-22. signoff/pending is empty.
+
+Open, and written down in the documents:
+
+* The sign-off command counts the survivors of 1.1 in its own draw as
+  survivors, within its bars, since its proof takes no input rules, and
+  top 10 in runs where its proof does not end within the limit.
+* Top 97 and 109 are equal only under the interface's rules. The proof of
+  top 97 without them showed that a register-port reset of one or two
+  ``pclk`` cycles, with ``clk`` barely faster, lets the next access return
+  the previous read data; the specified 40 ns minimum rules it out.
+* At the top, cells of the splitter and crossbar, the egress band and the
+  south pin channels lie 47 to 55 um from the nearest spare group, though
+  every unit's centre is within 30 um of one.
+* The top's SLVT share rose from 1.8% to 5.0%, within 32%, untraced.
+* The partition's VDD drop rose from 0.26% to 0.40% (limit 0.5%), at a
+  trunk buffer of the clock tree, and was not traced further.
+* Part. 25's equality rests on a gap rule proved at the sequencer, and the
+  crossbar's alignment of beats and first flags was read from its RTL.
+
+Figures that rest on the kit's fakeram SRAM views (SRAM paths, macro power,
+IR drop) are estimates, since those views come from an abstract model with a
+single typical corner.
+
 Release 1.2
 ===========
 
@@ -12,8 +174,8 @@ flags, ``FULL_SCALE_LOW`` at 0x02C and ``FULL_SCALE_HIGH`` at 0x030, which
 tell calibration which beams reached a code of 1023 on a strobe
 (Lacewing-BIF interface and register map, Control and status). The change
 was made as a functional ECO on the routed and signed-off top of release
-1.1, following the plan of Lacewing-BIF integration notes, Revision 1.2
-full-scale flags, and review cases DR-16 to DR-18. The released revision is
+1.1, following the plan in the integration notes of that release (section
+Revision 1.2 full-scale flags) and review cases DR-16 to DR-18. The released revision is
 the ECO'd top, ``bif_top_eco`` in the sign-off configuration, on four copies
 of the 1.1 partition ``beam_group``.
 

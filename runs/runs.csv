@@ -38,3 +38,5 @@ rel-3,bif_top_eco,signoff,e5567bb,49a2193,40.1,0,6.0,0,0,17965,2960.2,12.9,1.8,r
 spr-1,beam_group,signoff,f029df1,a6705cc,66.6,0,6.2,0,0,18785,3092.8,59.6,2.3,016-revision-2.0
 spr-1,bif_top,signoff,f029df1,a6705cc,49.3,0,4.4,0,0,17797,2967.9,12.9,5.0,016-revision-2.0
 spr-1,bif_top_trial,signoff,f029df1,a6705cc,48.0,0,4.4,0,0,17797,2967.9,12.9,5.0,016-revision-2.0
+rel-4,beam_group,signoff,f029df1,2ed315f,66.6,0,6.2,0,0,18785,3092.8,59.6,2.3,release
+rel-4,bif_top,signoff,f029df1,2ed315f,49.3,0,4.4,0,0,17797,2967.9,12.9,5.0,release
