@@ -2,7 +2,7 @@
 # synth.tcl  gatesyn synthesis of one level at the slow corner
 # ============================================================================
 
-lassign $argv level out_dir threads partition_lib
+lassign $argv level out_dir threads partition_lib sdc
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
@@ -103,7 +103,7 @@ if {$partition_lib eq ""} {
 }
 read_rtl -top $level {*}$read_options {*}$sources
 
-read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # Port budgets count from the registers' clock edge, so the estimate of the
 # tree must not shift them

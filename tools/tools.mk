@@ -27,23 +27,23 @@ RTL_TOP        = $(wildcard rtl/top/*.v)
 # Timing view of the placed partition, read by the top's synthesis when set
 PARTITION_LIB ?=
 
-# $(call synthesize,LEVEL,PARTITION_LIB)
+# $(call synthesize,LEVEL,PARTITION_LIB,SDC)
 define synthesize
 	@mkdir -p $(@D)
 	@echo "synthesis of $(1)"
 	@start=$$(date +%s); \
-	$(SYNTH) tools/synth.tcl $(1) $(@D) $(THREADS) "$(2)" > $(@D)/synth.log 2>&1; \
+	$(SYNTH) tools/synth.tcl $(1) $(@D) $(THREADS) "$(2)" $(3) > $(@D)/synth.log 2>&1; \
 	status=$$?; \
 	echo "wall $$(( $$(date +%s) - start )) s" >> $(@D)/synth.log; \
 	grep -E "ERROR|Error|FLOW-040|Vt share|^wall" $(@D)/synth.log; \
 	exit $$status
 endef
 
-build/beam_group/synth/beam_group.v: tools/synth.tcl constraints/beam_group_func.sdc $(RTL_COMMON) $(RTL_BEAM_GROUP)
-	$(call synthesize,beam_group,)
+build/beam_group/synth/beam_group.v: tools/synth.tcl $(BG_SDC) $(RTL_COMMON) $(RTL_BEAM_GROUP)
+	$(call synthesize,beam_group,,$(BG_SDC))
 
-build/bif_top/synth/bif_top.v: tools/synth.tcl constraints/bif_top_func.sdc $(RTL_COMMON) $(RTL_TOP) rtl/beam_group/beam_group.v $(PARTITION_LIB)
-	$(call synthesize,bif_top,$(PARTITION_LIB))
+build/bif_top/synth/bif_top.v: tools/synth.tcl $(TOP_SDC) $(RTL_COMMON) $(RTL_TOP) rtl/beam_group/beam_group.v $(PARTITION_LIB)
+	$(call synthesize,bif_top,$(PARTITION_LIB),$(TOP_SDC))
 
 # ============================================================================
 # Equivalence
@@ -76,6 +76,7 @@ LATENCY_TABLE  ?= build/records/latency.rst
 LATENCY_WORK   ?= build/latency
 LATENCY_LIMIT  ?= 7
 LATENCY_COMMIT ?= $(shell git describe --always --dirty 2>/dev/null)
+LATENCY_PERIOD_PS ?= 941
 
 LATENCY_SIM = $(SIM) --build-threads $(THREADS) --timescale 1ns/1ps
 
@@ -92,12 +93,12 @@ latency-netlist: latency-rtl-run latency-netlist-run
 latency-rtl-run:
 	@mkdir -p $(LATENCY_WORK)/rtl
 	@rm -f $(LATENCY_WORK)/rtl/sim.log
-	@$(LATENCY_SIM) -f $(LATENCY_FILES) -f $(LATENCY_BENCH) --top latency_tb \
+	@$(LATENCY_SIM) -f $(LATENCY_FILES) -f $(LATENCY_BENCH) --top latency_tb +period_ps=$(LATENCY_PERIOD_PS) \
 	    > $(LATENCY_WORK)/rtl/sim.log 2>&1 \
 	    || (tail -20 $(LATENCY_WORK)/rtl/sim.log; echo "FAIL RTL latency simulation"; exit 1)
 
 latency-netlist-run: latency-probes
-	@$(LATENCY_SIM) -f $(LATENCY_WORK)/netlist/design.f -f $(LATENCY_BENCH) --top latency_tb \
+	@$(LATENCY_SIM) -f $(LATENCY_WORK)/netlist/design.f -f $(LATENCY_BENCH) --top latency_tb +period_ps=$(LATENCY_PERIOD_PS) \
 	    > $(LATENCY_WORK)/netlist/sim.log 2>&1 \
 	    || (tail -20 $(LATENCY_WORK)/netlist/sim.log; echo "FAIL netlist latency simulation"; exit 1)
 

@@ -75,7 +75,7 @@ for library in $libraries; do
 done
 
 # The mutated partition, synthesized as the flow does it
-(cd "$work/mutant" && gatesyn "$root/tools/synth.tcl" beam_group "$work/net" "$threads" "") \
+(cd "$work/mutant" && gatesyn "$root/tools/synth.tcl" beam_group "$work/net" "$threads" "" constraints/beam_group_func.sdc) \
     > "$work/synth.log" 2>&1
 
 mkdir "$work/in"
