@@ -2,6 +2,11 @@
 # Makefile  Lacewing-BIF synthesis, layout, views and checks
 # ============================================================================
 
+# The layout closes at the 1.15 GHz grade and is signed off at both grades
+GRADE   := _1150
+BG_SDC  := constraints/beam_group$(GRADE)_func.sdc
+TOP_SDC := constraints/bif_top$(GRADE)_func.sdc
+
 include tools/tools.mk
 include checks.mk
 include flat.mk
@@ -91,36 +96,36 @@ $(BG)/1_floorplan.odb: $(BG)/stamps/floorplan
 	$(call run_stage,flow/beam_group/floorplan.tcl,$(BG)/logs/1_floorplan.log,NETLIST=$(BG)/synth/beam_group.v)
 
 $(BG)/stamps/place: FORCE $(BG)/stamps/floorplan flow/beam_group/place.tcl \
-        constraints/beam_group_func.sdc | $(BG)/1_floorplan.odb
+        $(BG_SDC) | $(BG)/1_floorplan.odb
 	$(write_stamp)
 
 $(BG)/2_place.odb: $(BG)/stamps/place
-	$(call run_stage,flow/beam_group/place.tcl,$(BG)/logs/2_place.log,SDC=constraints/beam_group_func.sdc)
+	$(call run_stage,flow/beam_group/place.tcl,$(BG)/logs/2_place.log,SDC=$(BG_SDC))
 
 $(BG)/stamps/cts: FORCE $(BG)/stamps/place flow/beam_group/cts.tcl | $(BG)/2_place.odb
 	$(write_stamp)
 
 $(BG)/3_cts.odb: $(BG)/stamps/cts
-	$(call run_stage,flow/beam_group/cts.tcl,$(BG)/logs/3_cts.log,SDC=constraints/beam_group_func.sdc)
+	$(call run_stage,flow/beam_group/cts.tcl,$(BG)/logs/3_cts.log,SDC=$(BG_SDC))
 
 $(BG)/stamps/route: FORCE $(BG)/stamps/cts flow/beam_group/route.tcl | $(BG)/3_cts.odb
 	$(write_stamp)
 
 $(BG)/4_route.odb: $(BG)/stamps/route
-	$(call run_stage,flow/beam_group/route.tcl,$(BG)/logs/4_route.log,SDC=constraints/beam_group_func.sdc)
+	$(call run_stage,flow/beam_group/route.tcl,$(BG)/logs/4_route.log,SDC=$(BG_SDC))
 
 $(BG)/stamps/eco: FORCE $(BG)/stamps/route flow/beam_group/eco.tcl | $(BG)/4_route.odb
 	$(write_stamp)
 
 $(BG)/5_eco.odb: $(BG)/stamps/eco
-	$(call run_stage,flow/beam_group/eco.tcl,$(BG)/logs/5_eco.log,SDC=constraints/beam_group_func.sdc)
+	$(call run_stage,flow/beam_group/eco.tcl,$(BG)/logs/5_eco.log,SDC=$(BG_SDC))
 
 $(BG)/stamps/final: FORCE $(BG)/stamps/eco flow/beam_group/final.tcl | $(BG)/5_eco.odb
 	$(write_stamp)
 
 $(BG)/final.def $(BG)/final.v $(BG)/final.spef: $(BG)/6_final.odb
 $(BG)/6_final.odb: $(BG)/stamps/final
-	$(call run_stage,flow/beam_group/final.tcl,$(BG)/logs/6_final.log,SDC=constraints/beam_group_func.sdc)
+	$(call run_stage,flow/beam_group/final.tcl,$(BG)/logs/6_final.log,SDC=$(BG_SDC))
 
 # The SRAMs have no layout in the kit and stay empty cells
 $(BG)/stamps/gds: FORCE $(BG)/stamps/final scripts/merge_gds.py | $(BG)/6_final.odb
@@ -138,7 +143,7 @@ $(BG)/views/beam_group.lef: $(BG)/stamps/views
 	$(call run_stage,flow/beam_group/abstract.tcl,$(BG)/logs/abstract.log,)
 
 $(BG)/views/beam_group_%.lib: $(BG)/stamps/views
-	$(call run_stage,flow/beam_group/timing_model.tcl,$(BG)/logs/timing_model_$*.log,CORNER=$* SDC=constraints/beam_group_func.sdc)
+	$(call run_stage,flow/beam_group/timing_model.tcl,$(BG)/logs/timing_model_$*.log,CORNER=$* SDC=$(BG_SDC))
 
 # Stand-alone constraints of each mode, as the timer writes them back
 $(BG)/views/beam_group_%.sdc: $(BG)/stamps/views constraints/beam_group_%.sdc flow/common/write_constraints.tcl
@@ -155,6 +160,7 @@ $(BG)/views/beam_group_%.sdc: $(BG)/stamps/views constraints/beam_group_%.sdc fl
 # dependence on the layouts would rebuild both levels from synthesis.
 CLOCK_OUT      ?= build
 CLOCK_TABLE    ?= build/records/clocks.rst
+CLOCK_GRADE    ?=
 CLOCK_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS FF,clock_$(mode)_$(corner)))
 
 # Another layout of a level, for the ECO; empty takes the level's own
@@ -170,7 +176,7 @@ clock-reports: $(foreach level,beam_group bif_top,$(CLOCK_SESSIONS:%=$(CLOCK_OUT
 define clock_session
 	@mkdir -p $(@D)
 	@echo "clock report $(1) $*"
-	@LEVEL=$(1) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(CLOCK_OUT) \
+	@LEVEL=$(1) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(CLOCK_OUT) GRADE=$(CLOCK_GRADE) \
 	LAYOUT=$(CLOCK_LAYOUT_$(1)) SPEF=$(CLOCK_SPEF_$(1)) \
 	$(PNR) scripts/clock_report.tcl > $(@D)/clock_$*.log 2>&1 \
 	|| (rm -f $@; tail -20 $(@D)/clock_$*.log; exit 1)
@@ -207,23 +213,23 @@ $(TOP)/1_floorplan.odb: $(TOP)/stamps/floorplan
 	$(call run_stage,flow/bif_top/floorplan.tcl,$(TOP)/logs/1_floorplan.log,NETLIST=$(TOP)/synth/bif_top.v)
 
 $(TOP)/stamps/place: FORCE $(TOP)/stamps/floorplan flow/bif_top/place.tcl \
-        constraints/bif_top_func.sdc | $(TOP)/1_floorplan.odb $(BG)/views/beam_group_SS.lib
+        $(TOP_SDC) | $(TOP)/1_floorplan.odb $(BG)/views/beam_group_SS.lib
 	$(write_stamp)
 
 $(TOP)/2_place.odb: $(TOP)/stamps/place
-	$(call run_stage,flow/bif_top/place.tcl,$(TOP)/logs/2_place.log,SDC=constraints/bif_top_func.sdc)
+	$(call run_stage,flow/bif_top/place.tcl,$(TOP)/logs/2_place.log,SDC=$(TOP_SDC))
 
 $(TOP)/stamps/cts: FORCE $(TOP)/stamps/place flow/bif_top/cts.tcl flow/bif_top/latency.tcl | $(TOP)/2_place.odb
 	$(write_stamp)
 
 $(TOP)/3_cts.odb: $(TOP)/stamps/cts
-	$(call run_stage,flow/bif_top/cts.tcl,$(TOP)/logs/3_cts.log,SDC=constraints/bif_top_func.sdc)
+	$(call run_stage,flow/bif_top/cts.tcl,$(TOP)/logs/3_cts.log,SDC=$(TOP_SDC))
 
 $(TOP)/stamps/route: FORCE $(TOP)/stamps/cts flow/bif_top/route.tcl flow/bif_top/constraints.tcl | $(TOP)/3_cts.odb
 	$(write_stamp)
 
 $(TOP)/4_route.odb: $(TOP)/stamps/route
-	$(call run_stage,flow/bif_top/route.tcl,$(TOP)/logs/4_route.log,SDC=constraints/bif_top_func.sdc)
+	$(call run_stage,flow/bif_top/route.tcl,$(TOP)/logs/4_route.log,SDC=$(TOP_SDC))
 
 $(TOP)/stamps/eco: FORCE $(TOP)/stamps/route flow/bif_top/eco.tcl flow/bif_top/port_slacks.tcl | $(TOP)/4_route.odb
 	$(write_stamp)
@@ -231,16 +237,16 @@ $(TOP)/stamps/eco: FORCE $(TOP)/stamps/route flow/bif_top/eco.tcl flow/bif_top/p
 # The port inputs' slacks come from sessions of one corner each, as
 # sign-off times them, ahead of the ECO round
 $(TOP)/5_eco.odb: $(TOP)/stamps/eco
-	$(call run_stage,flow/bif_top/port_slacks.tcl,$(TOP)/logs/5_eco_ports_SS.log,CORNER=SS SDC=constraints/bif_top_func.sdc)
-	$(call run_stage,flow/bif_top/port_slacks.tcl,$(TOP)/logs/5_eco_ports_FF.log,CORNER=FF SDC=constraints/bif_top_func.sdc)
-	$(call run_stage,flow/bif_top/eco.tcl,$(TOP)/logs/5_eco.log,SDC=constraints/bif_top_func.sdc)
+	$(call run_stage,flow/bif_top/port_slacks.tcl,$(TOP)/logs/5_eco_ports_SS.log,CORNER=SS SDC=$(TOP_SDC))
+	$(call run_stage,flow/bif_top/port_slacks.tcl,$(TOP)/logs/5_eco_ports_FF.log,CORNER=FF SDC=$(TOP_SDC))
+	$(call run_stage,flow/bif_top/eco.tcl,$(TOP)/logs/5_eco.log,SDC=$(TOP_SDC))
 
 $(TOP)/stamps/final: FORCE $(TOP)/stamps/eco flow/bif_top/final.tcl | $(TOP)/5_eco.odb
 	$(write_stamp)
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/6_final.odb
 $(TOP)/6_final.odb: $(TOP)/stamps/final
-	$(call run_stage,flow/bif_top/final.tcl,$(TOP)/logs/6_final.log,SDC=constraints/bif_top_func.sdc)
+	$(call run_stage,flow/bif_top/final.tcl,$(TOP)/logs/6_final.log,SDC=$(TOP_SDC))
 
 # Views of the final top for the chip, one corner a session
 $(TOP)/stamps/views: FORCE $(TOP)/stamps/final $(BG)/stamps/views flow/bif_top/abstract.tcl \
@@ -251,7 +257,7 @@ $(TOP)/views/bif_top.lef: $(TOP)/stamps/views
 	$(call run_stage,flow/bif_top/abstract.tcl,$(TOP)/logs/abstract.log,)
 
 $(TOP)/views/bif_top_%.lib: $(TOP)/stamps/views
-	$(call run_stage,flow/bif_top/timing_model.tcl,$(TOP)/logs/timing_model_$*.log,CORNER=$* SDC=constraints/bif_top_func.sdc)
+	$(call run_stage,flow/bif_top/timing_model.tcl,$(TOP)/logs/timing_model_$*.log,CORNER=$* SDC=$(TOP_SDC))
 
 $(TOP)/views/bif_top_%.sdc: $(TOP)/stamps/views constraints/bif_top_%.sdc flow/common/write_constraints.tcl
 	$(call run_stage,flow/common/write_constraints.tcl,$(TOP)/logs/constraints_$*.log,LEVEL=bif_top MODE=$*)
@@ -377,25 +383,49 @@ SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 
 signoff: final-beam_group views-beam_group final-bif_top signoff/bif_top.feeds.toml
-	@echo "revision 2.0: sign-off of beam_group and bif_top"; \
+	@echo "revision 3.0: sign-off of beam_group and bif_top at 941 and 870 ps"; \
 	failed=""; \
 	signoff run signoff/beam_group.toml -j $(SIGNOFF_JOBS) || failed="$$failed beam_group"; \
+	signoff run signoff/beam_group_1150.toml -j $(SIGNOFF_JOBS) || failed="$$failed beam_group_1150"; \
 	signoff run signoff/bif_top.toml -j $(SIGNOFF_JOBS) || failed="$$failed bif_top"; \
+	signoff run signoff/bif_top_1150.toml -j $(SIGNOFF_JOBS) || failed="$$failed bif_top_1150"; \
 	$(SUBMAKE) flag-proof flag-proof-open || failed="$$failed flag-proof"; \
 	$(SUBMAKE) mutant-window mutant-window-open mutant-bridge mutant-bridge-open || failed="$$failed mutant-proofs"; \
 	$(SUBMAKE) bench-faults || failed="$$failed bench-faults"; \
 	$(SUBMAKE) -k checks PARTITION_NETLIST=$(BG)/final.v TOP_NETLIST=$(TOP)/final.v || failed="$$failed checks"; \
-	$(SUBMAKE) latency-netlist || failed="$$failed latency"; \
-	$(SUBMAKE) clock-reports || failed="$$failed clock-reports"; \
-	$(SUBMAKE) flat-timing || failed="$$failed flat-timing"; \
-	$(SUBMAKE) ir-split || failed="$$failed ir-split"; \
+	$(SUBMAKE) grade-checks || failed="$$failed grade-checks"; \
+	$(SUBMAKE) grade-checks CHECK_GRADE=_1150 || failed="$$failed grade-checks_1150"; \
 	$(SUBMAKE) check-floorplan || failed="$$failed floorplan"; \
 	$(SUBMAKE) check-overflow || failed="$$failed overflow"; \
 	$(SUBMAKE) check-spares check-spares-open || failed="$$failed spares"; \
 	$(SUBMAKE) views || failed="$$failed views"; \
 	$(SUBMAKE) liberty-check || failed="$$failed liberty-check"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step of revision 2.0 passed"
+	echo "make signoff: every step of revision 3.0 passed"
+
+# ============================================================================
+# Checks of one speed grade
+# ============================================================================
+
+# The checks that depend on the clock, run once a grade: empty for the base
+# grade, _1150 for 1.15 GHz. Each grade writes its own records.
+CHECK_GRADE ?=
+CHECK_PERIOD_PS = $(if $(CHECK_GRADE),870,941)
+
+.PHONY: grade-checks
+
+grade-checks:
+	@failed=""; \
+	$(SUBMAKE) latency-netlist LATENCY_PERIOD_PS=$(CHECK_PERIOD_PS) LATENCY_WORK=build/latency$(CHECK_GRADE) \
+	    LATENCY_TABLE=build/records/latency$(CHECK_GRADE).rst || failed="$$failed latency"; \
+	$(SUBMAKE) clock-reports CLOCK_GRADE=$(CHECK_GRADE) CLOCK_OUT=build/clock$(CHECK_GRADE) \
+	    CLOCK_TABLE=build/records/clocks$(CHECK_GRADE).rst || failed="$$failed clock-reports"; \
+	$(SUBMAKE) flat-timing FLAT_GRADE=$(CHECK_GRADE) FLAT_WORK=build/flat$(CHECK_GRADE) \
+	    FLAT_SUMMARY=build/records/flat_timing$(CHECK_GRADE).rst || failed="$$failed flat-timing"; \
+	$(SUBMAKE) partition-budgets BUDGET_GRADE=$(CHECK_GRADE) || failed="$$failed partition-budgets"; \
+	$(SUBMAKE) ir-split IR_GRADE=$(CHECK_GRADE) || failed="$$failed ir-split"; \
+	if [ -n "$$failed" ]; then echo "grade$(CHECK_GRADE) checks failed:$$failed"; exit 1; fi; \
+	echo "grade$(CHECK_GRADE) checks passed"
 
 # ============================================================================
 # Records
@@ -406,8 +436,11 @@ signoff: final-beam_group views-beam_group final-bif_top signoff/bif_top.feeds.t
 # missing record or one that names a commit with local changes, since the
 # record must name the commit of its inputs.
 RECORDS := build/records/clocks.rst:doc/clocks.rst \
+           build/records/clocks_1150.rst:doc/clocks_1150.rst \
            build/records/latency.rst:doc/latency.rst \
-           build/records/flat_timing.rst:runs/flat_timing.rst
+           build/records/latency_1150.rst:doc/latency_1150.rst \
+           build/records/flat_timing.rst:runs/flat_timing.rst \
+           build/records/flat_timing_1150.rst:runs/flat_timing_1150.rst
 
 records:
 	@for pair in $(RECORDS); do \

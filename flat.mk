@@ -10,13 +10,15 @@ FLAT_PARTITION_SPEF    ?= build/beam_group/final.spef
 FLAT_SUMMARY           ?= build/records/flat_timing.rst
 FLAT_THREADS           ?= 4
 FLAT_JOBS              ?= 2
+# Speed grade of the constraints: empty for the base grade, _1150 for 1.15 GHz
+FLAT_GRADE             ?=
 FLAT_SESSIONS          := func_SS func_FF shift_SS shift_FF
 
 TIMER ?= sta -no_splash -exit -threads $(FLAT_THREADS)
 
 FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(filter-out none,$(FLAT_TOP_SPEF)) \
                $(FLAT_PARTITION_NETLIST) $(filter-out none,$(FLAT_PARTITION_SPEF)) \
-               constraints/bif_top_func.sdc constraints/bif_top_shift.sdc
+               constraints/bif_top$(FLAT_GRADE)_func.sdc constraints/bif_top$(FLAT_GRADE)_shift.sdc
 
 .PHONY: flat-timing flat-sessions liberty-check liberty-sessions ir-split
 
@@ -42,7 +44,7 @@ $(FLAT_WORK)/%.tsv: scripts/flat_timing.tcl $(FLAT_WORK)/inputs.sha256
 	@rm -f $@
 	@echo "flat timing $*"
 	@start=$$(date +%s); \
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(FLAT_WORK) \
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(FLAT_WORK) GRADE=$(FLAT_GRADE) \
 	TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
 	$(TIMER) scripts/flat_timing.tcl > $(FLAT_WORK)/$*.log 2>&1; \
@@ -94,6 +96,37 @@ $(LIBERTY_WORK)/%.tsv: FORCE
 # IR split
 # ============================================================================
 
+# Each grade's sign-off gives its own power and drop
+IR_GRADE ?=
+
 ir-split:
-	python3 scripts/ir_split.py --partition build/signoff/beam_group/report.json \
-	    --top build/signoff/bif_top/report.json
+	python3 scripts/ir_split.py --partition build/signoff/beam_group$(IR_GRADE)/report.json \
+	    --top build/signoff/bif_top$(IR_GRADE)/report.json
+
+# ============================================================================
+# Ingress window
+# ============================================================================
+
+# Setup at SS and hold at FF of each rin_* input, flat, in both modes
+WINDOW_WORK     ?= build/ingress_window
+WINDOW_VIEW     ?= flat
+WINDOW_VIEWS    ?= build/beam_group/views
+WINDOW_SESSIONS := func_SS func_FF shift_SS shift_FF
+
+.PHONY: ingress-window ingress-window-sessions
+
+ingress-window:
+	$(SUBMAKE) -j$(FLAT_JOBS) ingress-window-sessions
+	OUT=$(WINDOW_WORK) tclsh scripts/ingress_window.tcl
+
+ingress-window-sessions: $(WINDOW_SESSIONS:%=$(WINDOW_WORK)/%.tsv)
+
+$(WINDOW_WORK)/%.tsv: scripts/ingress_window.tcl $(FLAT_INPUTS)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "ingress window $*"
+	@MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(WINDOW_WORK) GRADE=$(FLAT_GRADE) \
+	VIEW=$(WINDOW_VIEW) PARTITION_VIEWS=$(WINDOW_VIEWS) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+	$(TIMER) scripts/ingress_window.tcl > $(WINDOW_WORK)/$*.log 2>&1 \
+	|| (rm -f $@; grep -v "^Warning 1212" $(WINDOW_WORK)/$*.log | tail -20; exit 1)

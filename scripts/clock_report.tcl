@@ -390,7 +390,8 @@ set level   [setting LEVEL beam_group]
 set mode    [setting MODE func]
 set corner  [setting CORNER SS]
 set stage   [setting STAGE 6_final]
-set sdc     [setting SDC constraints/${level}_$mode.sdc]
+set grade   [setting GRADE ""]
+set sdc     [setting SDC constraints/${level}${grade}_$mode.sdc]
 set spef    [setting SPEF build/$level/final.spef]
 set session [session_path $level $mode $corner]
 
@@ -449,7 +450,7 @@ puts $table "input\tmode\t$mode"
 puts $table "input\tcorner\t$corner"
 puts $table "input\tlayout\t$layout"
 puts $table "input\tparasitics\t$spef"
-puts $table "input\tconstraints\tconstraints/${level}_{func,shift}.sdc"
+puts $table "input\tconstraints\tconstraints/${level}${grade}_{func,shift}.sdc"
 if {$level eq "bif_top"} {
     puts $table "input\tpartition view\t[string map [list _$corner.lib _{SS,FF}.lib] [lindex $timing_views end]]"
 }

@@ -681,7 +681,10 @@ set top_netlist       [setting TOP_NETLIST build/bif_top/final.v]
 set top_spef          [setting TOP_SPEF build/bif_top/final.spef]
 set partition_netlist [setting PARTITION_NETLIST build/beam_group/final.v]
 set partition_spef    [setting PARTITION_SPEF build/beam_group/final.spef]
-set sdc               [setting SDC constraints/bif_top_$mode.sdc]
+# GRADE names the speed grade's constraints: empty for the base grade, _1150
+# for the 1.15 GHz grade
+set grade             [setting GRADE ""]
+set sdc               [setting SDC constraints/bif_top${grade}_$mode.sdc]
 
 set session  $output_dir/${mode}_$corner
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7

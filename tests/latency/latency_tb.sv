@@ -57,7 +57,13 @@ module latency_tb;
     wire          apb_pslverr;
     wire  [8:0]   scan_out;
 
-    always #0.4705 clk = ~clk;
+    // Core clock of the base grade unless +period_ps= names another
+    int unsigned period_ps = 941;
+    initial begin
+        void'($value$plusargs("period_ps=%d", period_ps));
+        $display("clock period_ps %0d", period_ps);
+        forever #(period_ps / 2000.0) clk = ~clk;
+    end
     always #5.0 pclk = ~pclk;
 
     bif_top dut (

@@ -1,0 +1,57 @@
+# ============================================================================
+# beam_group_1150_func.sdc  beam-group partition, functional mode, 1.15 GHz speed grade
+# ============================================================================
+
+# ============================================================================
+# Clock
+# ============================================================================
+
+create_clock -name clk -period 870 [get_ports clk]
+
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# ============================================================================
+# Derates
+# ============================================================================
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The line-delay SRAMs have a typical view only, so they take twice the derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Scan shift is off in functional mode, so flops and clock gates see data
+set_case_analysis 0 [get_ports scan_en]
+
+# ============================================================================
+# Boundary
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# The codes cross the top unbuffered where they can: about 120 um of channel
+# from an east copy to the east band is 21 fF, and a west copy reaches the
+# middle band's buffers in about as much
+set_load 40 [get_ports {code_data[*] code_strobe}]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# ============================================================================
+# Partition ports
+# ============================================================================
+
+# One set of budgets serves all four placements of the partition
+set_input_delay  {*}$core -max 450 [all_inputs -no_clocks]
+set_input_delay  {*}$core -min 0   [all_inputs -no_clocks]
+set_output_delay {*}$core -max 600 [all_outputs]
+set_output_delay {*}$core -min 0   [all_outputs]
