@@ -210,8 +210,14 @@ set route_hold_margin -0.1
 set port_hold_margin  10.0
 set port_hold_corner  FF
 set port_hold_cell    HB1xp67_ASAP7_75t_L
-set port_setup_margin 10.0
 set port_setup_corner SS
+
+# These sessions count the port budgets from the mean clock arrival of the
+# top's own registers. Flat timing counts them from the mean of every
+# register, the partitions' included, which at 870 ps lay 15 ps later at SS,
+# so that an rin_* bit with 11.6 ps here had -3.5 ps flat. The setup margin
+# covers that and trims hold cells off the ingress until it is met.
+set port_setup_margin 30.0
 
 # Slew limit of the ECO round, in ps, under the cells' 320 ps
 set eco_max_slew     290
