@@ -148,6 +148,10 @@ set tap_rounds      6
 # Hold is repaired to this margin at both corners
 set hold_margin     5.0
 
+# A clock buffer whose centre lies further than this past the last stack of
+# its rails is moved back onto the stack, in um
+set rail_end_reach  0.5
+
 # ============================================================================
 # Checks
 # ============================================================================

@@ -6,6 +6,7 @@ source flow/common/libraries.tcl
 source flow/common/checks.tcl
 source flow/common/clocks.tcl
 source flow/common/reports.tcl
+source flow/common/rail_ends.tcl
 source flow/beam_group/config.tcl
 
 set_thread_count 4
@@ -51,6 +52,19 @@ for {set round 0} {$round < $tap_rounds} {incr round} {
     set miss [tune_macro_taps $taps $sram_clock_pin clk $tap_reach $tap_masters $tap_tolerance]
     puts "tap round $round, largest miss [format %.1f $miss] ps"
 }
+
+# ============================================================================
+# Rail ends
+# ============================================================================
+
+# The channel rails between the SRAMs meet the straps only where an M5
+# strap crosses them, and run up to 4 um past the last stack to a halo. The
+# clock buffers draw the most current of the partition's cells, and one out
+# on such an end gave the worst VDD drop of 2.0 (2.8 mV, against 1.2 mV
+# between two stacks), so they are moved back between the stacks of both
+# rails.
+set moved [clear_rail_ends {VDD VSS} M2 M4 {clkbuf_* sram_clock_tap_*} $rail_end_reach]
+puts "clock buffers moved off rail ends: [llength $moved]"
 detailed_placement
 estimate_parasitics -placement
 
