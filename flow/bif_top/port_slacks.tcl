@@ -20,10 +20,19 @@ read_timing_views $corner [list $bank_lib $partition_lib]
 read_db $results/4_route.odb
 apply_layout_hook
 
-set ::clock_tree_built 1
-read_top_constraints $::env(SDC)
+# The port budgets' reference pin is picked as the constraints are read.
+# Read before extraction, they took another register than sign-off's, and
+# a bit trimmed to 10 ps of hold at FF here kept 0.7 ps in sign-off. They
+# are therefore read on the extracted layout, and the parasitics again
+# after them, since a load set later is timed wrongly until then.
 set_layout_defaults
 extract_for_timing $results/parasitics/5_eco_ports_$corner.spef
+set ::clock_tree_built 1
+read_top_constraints $::env(SDC)
+read_spef $results/parasitics/5_eco_ports_$corner.spef
+if {[info exists ::core] && [lsearch $::core -reference_pin] >= 0} {
+    puts "port budget reference at $corner: [get_full_name [lindex $::core [expr {[lsearch $::core -reference_pin] + 1}]]]"
+}
 
 # ============================================================================
 # Slacks
