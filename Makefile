@@ -13,6 +13,7 @@ include flat.mk
 include tests/mutants/mutants.mk
 include tests/flags/flags.mk
 include tests/bench_faults/bench_faults.mk
+include tests/budgets/budgets.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -347,21 +348,26 @@ CI := build/ci
 # (make -n) prints them and starts nothing
 SUBMAKE = $(MAKE) --no-print-directory
 
-# Bench on both levels with mutants, the flag proof, the partition through
-# placement with its checks, its placed netlist proved against the RTL,
-# and early sign-off of both levels
+# Bench on both levels with mutants, the bench at the 1.15 GHz grade's
+# period, the flag proof, the partition through placement with its checks,
+# its placed netlist proved against the RTL, and early sign-off of both
+# levels in both grades
 ci:
 	python3 -m pytest -q model
 	$(SUBMAKE) latency
 	signoff run signoff/beam_group.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/beam_group
 	signoff run signoff/bif_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/bif_top
+	signoff run signoff/beam_group_1150.toml --only design,bench -j 8 --out $(CI)/beam_group_1150
+	signoff run signoff/bif_top_1150.toml --only design,bench -j 8 --out $(CI)/bif_top_1150
 	$(SUBMAKE) flag-proof flag-proof-open
 	$(SUBMAKE) ci-flow
 	$(SUBMAKE) prove-placed-beam_group
 	$(SUBMAKE) views-beam_group synth-bif_top
 	signoff run signoff/beam_group.toml --early $(BG)/2_place.def --out $(CI)/early_beam_group
 	signoff run signoff/bif_top.toml --early $(TOP)/synth/bif_top.v --out $(CI)/early_bif_top
-	@echo "ci: 11 passed, 0 failed"
+	signoff run signoff/beam_group_1150.toml --early $(BG)/2_place.def --out $(CI)/early_beam_group_1150
+	signoff run signoff/bif_top_1150.toml --early $(TOP)/synth/bif_top.v --out $(CI)/early_bif_top_1150
+	@echo "ci: 15 passed, 0 failed"
 
 # ============================================================================
 # Sign-off inputs
@@ -389,6 +395,7 @@ signoff: final-beam_group views-beam_group final-bif_top signoff/bif_top.feeds.t
 	signoff run signoff/beam_group_1150.toml -j $(SIGNOFF_JOBS) || failed="$$failed beam_group_1150"; \
 	signoff run signoff/bif_top.toml -j $(SIGNOFF_JOBS) || failed="$$failed bif_top"; \
 	signoff run signoff/bif_top_1150.toml -j $(SIGNOFF_JOBS) || failed="$$failed bif_top_1150"; \
+	$(SUBMAKE) rtl-release-2.0 || failed="$$failed rtl"; \
 	$(SUBMAKE) flag-proof flag-proof-open || failed="$$failed flag-proof"; \
 	$(SUBMAKE) mutant-window mutant-window-open mutant-bridge mutant-bridge-open || failed="$$failed mutant-proofs"; \
 	$(SUBMAKE) bench-faults || failed="$$failed bench-faults"; \
@@ -402,6 +409,21 @@ signoff: final-beam_group views-beam_group final-bif_top signoff/bif_top.feeds.t
 	$(SUBMAKE) liberty-check || failed="$$failed liberty-check"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step of revision 3.0 passed"
+
+# ============================================================================
+# RTL of release 2.0
+# ============================================================================
+
+# Revision 3.0 takes its speed grade from the layout alone. Its RTL must be
+# that of release 2.0 file by file, so that every register is the same.
+RTL_BASE ?= 2ed315f
+
+.PHONY: rtl-release-2.0
+
+rtl-release-2.0:
+	@git cat-file -e $(RTL_BASE)^{commit} || { echo "FAIL rtl: commit $(RTL_BASE) is not in this clone"; exit 1; }
+	@git diff --quiet $(RTL_BASE) -- rtl || { git diff --stat $(RTL_BASE) -- rtl; echo "FAIL rtl: rtl/ differs from $(RTL_BASE)"; exit 1; }
+	@echo "PASS rtl: rtl/ equals that of $(RTL_BASE), $$(git ls-files rtl | wc -l) files"
 
 # ============================================================================
 # Checks of one speed grade
@@ -422,7 +444,7 @@ grade-checks:
 	    CLOCK_TABLE=build/records/clocks$(CHECK_GRADE).rst || failed="$$failed clock-reports"; \
 	$(SUBMAKE) flat-timing FLAT_GRADE=$(CHECK_GRADE) FLAT_WORK=build/flat$(CHECK_GRADE) \
 	    FLAT_SUMMARY=build/records/flat_timing$(CHECK_GRADE).rst || failed="$$failed flat-timing"; \
-	$(SUBMAKE) partition-budgets BUDGET_GRADE=$(CHECK_GRADE) || failed="$$failed partition-budgets"; \
+	$(SUBMAKE) partition-budgets partition-budgets-open BUDGET_GRADE=$(CHECK_GRADE) || failed="$$failed partition-budgets"; \
 	$(SUBMAKE) ir-split IR_GRADE=$(CHECK_GRADE) || failed="$$failed ir-split"; \
 	if [ -n "$$failed" ]; then echo "grade$(CHECK_GRADE) checks failed:$$failed"; exit 1; fi; \
 	echo "grade$(CHECK_GRADE) checks passed"

@@ -51,8 +51,11 @@ set core [at_mean_arrival clk]
 # Partition ports
 # ============================================================================
 
-# 40% of the shift clock on every port, as at the top's scan pins
-set_input_delay  {*}$core -max 4000 [all_inputs -no_clocks]
+# The top's 4 ns at its scan pins and its wire to the partition, which
+# reached 4.18 ns at a scan input in the flat layouts of 2.0 and 3.0. The
+# top's scan flops take a partition's scan output up to 9 ps after the
+# partition's mean clock, so outputs hold 10 ps past it.
+set_input_delay  {*}$core -max 4500 [all_inputs -no_clocks]
 set_input_delay  {*}$core -min 0    [all_inputs -no_clocks]
 set_output_delay {*}$core -max 4000 [all_outputs]
-set_output_delay {*}$core -min 0    [all_outputs]
+set_output_delay {*}$core -min -10  [all_outputs]
