@@ -87,7 +87,8 @@ eco-beam_group:       $(BG)/5_eco.odb
 final-beam_group:     $(BG)/final.gds $(BG)/pictures/6_final.png
 views-beam_group:     $(BG)/views/beam_group.lef $(BG)/views/beam_group_SS.lib $(BG)/views/beam_group_TT.lib \
                       $(BG)/views/beam_group_FF.lib $(BG)/final.v $(BG)/final.spef $(BG)/final.gds \
-                      $(BG)/views/beam_group_func.sdc $(BG)/views/beam_group_shift.sdc
+                      $(BG)/views/beam_group_func.sdc $(BG)/views/beam_group_shift.sdc \
+                      $(BG)/views/beam_group_1150_func.sdc $(BG)/views/beam_group_1150_shift.sdc
 
 $(BG)/stamps/floorplan: FORCE $(BG)/synth/beam_group.v $(FLOW_COMMON) \
         flow/beam_group/config.tcl flow/beam_group/floorplan.tcl flow/beam_group/grid.tcl
@@ -202,7 +203,8 @@ eco-bif_top:       $(TOP)/5_eco.odb
 final-bif_top:     $(TOP)/final.gds $(TOP)/pictures/6_final.png
 views-bif_top:     $(TOP)/views/bif_top.lef $(TOP)/views/bif_top_SS.lib $(TOP)/views/bif_top_TT.lib \
                    $(TOP)/views/bif_top_FF.lib $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds \
-                   $(TOP)/views/bif_top_func.sdc $(TOP)/views/bif_top_shift.sdc
+                   $(TOP)/views/bif_top_func.sdc $(TOP)/views/bif_top_shift.sdc \
+                   $(TOP)/views/bif_top_1150_func.sdc $(TOP)/views/bif_top_1150_shift.sdc
 
 $(TOP)/stamps/floorplan: FORCE $(TOP)/synth/bif_top.v $(BG)/stamps/views $(FLOW_COMMON) \
         flow/bif_top/config.tcl flow/bif_top/floorplan.tcl flow/bif_top/grid.tcl \
