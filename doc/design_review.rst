@@ -18,7 +18,9 @@ the shared pair read registers, the one architecture change after the RTL
 freeze. DR-16 to DR-18 came from a review of revision 1.2, the full-scale
 flags made as an ECO on the signed-off top, against the specification, the
 plan and the released design. DR-19 to DR-22 came from a review of the
-spare-cell plan and the new layout of revision 2.0 in the same way.
+spare-cell plan and the new layout of revision 2.0 in the same way, and
+DR-23 and DR-24 from a review of the plan for the 1.15 GHz speed grade of
+revision 3.0.
 
 The cases are listed below with the test or run that covers each. Results are
 kept in the run records, and a case whose covering run has not been made is
@@ -294,6 +296,41 @@ still open.
        with them.
      - run record of revision 2.0 (utilization, spare cells and chain
        lengths by level)
+   * - DR-23
+     - The ingress does not fit 833 ps. ``rin_data[114]`` to its land
+       flop has +37.7 ps at 941 ps, so -70.3 ps at 833 ps. The plan
+       counted on 58 ps from moving the land flops' clock to the port's
+       reference, but the top's earliest register is 26.6 ps before the
+       mean (367.3 against 393.9 ps at SS), and the rest is the 5% derate
+       on clock paths that the land flops and the reference do not share,
+       which stays. The other 44 ps at SS must come out of the hold
+       buffers, about 15 ps at FF, and the worst ``rin_*`` hold at FF is
+       10.4 ps, which the clock move alone takes to -6.6 ps.
+     - high
+     - held
+     - The grade is set at 870 ps, where the ingress needs 33.3 ps. The
+       window of each ``rin_*`` bit is measured before any change, setup
+       at SS and hold at FF in both modes. Setup comes from the hold
+       buffers where each bit's hold allows, then from the land clock
+       within the port-skew limit and from a shorter insertion at the
+       ingress band. The port budgets stay absolute.
+     - runs 017 and 018 (window of each bit before and after), flat timing
+       and port budgets of both grades at SS and FF
+   * - DR-24
+     - Faster adders do not fit the partition. Its placement check allows
+       57% of the free 5,187.7 um2, about 2,957 um2, and 2.0 places about
+       2,869 um2, so about 88 um2 is left. A Brent-Kung adder costs about
+       8.4 um2 more than a 21-bit ripple adder, and across the gain,
+       seam-lane and gain-former adders that is about 110 um2 (about
+       57.4%), so the floorplan check would fail.
+     - medium
+     - held
+     - SLVT on the failing chains first, since it keeps each cell's
+       footprint, and a faster adder only on an endpoint that SLVT and
+       sizing leave failing, within the 88 um2. At 870 ps the partition
+       needs 8.7 ps.
+     - run 018 (utilization and SLVT share at placement against 2.0),
+       floorplan check in CI
 
 Checked and found sound
 =======================

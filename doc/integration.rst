@@ -10,7 +10,7 @@ Block
 Lacewing-BIF is delivered as one hard block, ``bif_top``, of 352 x 220 um.
 It contains four copies of the hardened partition ``beam_group``, 40 SRAM
 macros and about 116,000 placed cells, and runs on a core clock of 941 ps in
-the ASAP7 PDK. The outline follows from a partition side of 104 um and is
+the ASAP7 PDK, or of 870 ps in its 1.15 GHz speed grade. The outline follows from a partition side of 104 um and is
 final once the partition outline is fixed at RTL freeze, as derived in
 Lacewing-BIF design specification, Floorplan.
 
@@ -48,6 +48,8 @@ to each other in both modes.
 Clock     Func period  Shift period  Uncertainty             Enters
 ========  ===========  ============  ======================  ==========
 ``clk``   941 ps       10 ns         setup 30 ps, hold 8 ps  north edge
+          (870 ps at
+          1.15 GHz)
 ``pclk``  10 ns        10 ns         setup 30 ps, hold 8 ps  north edge
 ========  ===========  ============  ======================  ==========
 
@@ -56,29 +58,31 @@ high and both clocks run at 10 ns. The block contains its clock tree, and the
 arcs of its Liberty views include the clock insertion delay.
 
 The insertion delay and skew of each clock at the registers of the final
-layouts are listed below in ps (Lacewing-BIF clock report, release run of
-commit 2ed315f). Latency is the middle of the early and late arrival at a
-register's clock pin. The shift mode gives the same figures.
+layouts are listed below in ps (Lacewing-BIF clock report, run 018 of
+revision 3.0). Latency is the middle of the early and late arrival at a
+register's clock pin. The shift mode and both speed grades give the same
+figures, since they share one layout.
 
 ==========  =====  ======  =========  ============  ========  ====
 Level       Clock  Corner  Registers  Min           Mean      Skew
 ==========  =====  ======  =========  ============  ========  ====
-bif_top     clk    SS      4,662      367.3         393.9     57.2
-bif_top     clk    FF      4,662      214.7         231.7     31.0
-bif_top     pclk   SS      80         171.5         175.6     7.7
-bif_top     pclk   FF      80         93.6          97.4      7.8
-beam_group  clk    SS      4,869      209.2         229.8     40.1
-beam_group  clk    FF      4,869      121.0         136.0     33.0
+bif_top     clk    SS      4,662      342.7         365.4     70.8
+bif_top     clk    FF      4,662      199.0         215.5     42.0
+bif_top     pclk   SS      80         142.2         144.5     6.6
+bif_top     pclk   FF      80         77.4          81.9      8.8
+beam_group  clk    SS      4,869      217.0         230.9     33.3
+beam_group  clk    FF      4,869      126.6         136.8     24.0
 ==========  =====  ======  =========  ============  ========  ====
 
 Each partition copy hangs on a tap of the top's tree, which lands the mean
-latency of its registers within 13 ps of the mean of the top's own. The
-SRAMs at both levels are clocked from an earlier net of the tree than their
-port registers. The leads are 0.0 to 45.6 ps at FF and 4.4 to 76.5 ps at
+latency of its registers near the mean of the top's own. The SRAMs at both
+levels are clocked from an earlier net of the tree than their port
+registers, except two banks of the top, which are clocked up to 22 ps
+after theirs. The leads are -13.2 to 47.3 ps at FF and -22.0 to 82.1 ps at
 SS, each within the window between hold at the SRAM inputs and hold at the
 read registers that Lacewing-BIF design specification, SRAM clock lead
-derives.
-The SRAM figures are estimates.
+derives, by 11.1 ps or more. The windows are the same in both grades,
+since hold bounds them. The SRAM figures are estimates.
 
 Port budgets
 ============
@@ -123,21 +127,22 @@ one core cycle. ``rin_ready`` and the other outputs leave from registers, and
 Partition
 ---------
 
-One set of budgets serves all four placements of ``beam_group``. They are
-listed below by port group and mode, from the mean clock arrival at the
-partition's registers, with a minimum delay of 0 ps for hold.
+One set of budgets serves all four placements of ``beam_group`` in both
+speed grades. They are listed below by port group and mode, from the mean
+clock arrival at the partition's registers.
 
-======================================================  =========  ======  =========  ==========
-Port group                                              Direction  Mode    Max delay  Load
-======================================================  =========  ======  =========  ==========
-``grp_data``, ``grp_valid``, ``grp_first``,             in         func    450 ps
+======================================================  =========  ======  =========  =========  ==========
+Port group                                              Direction  Mode    Max delay  Min delay  Load
+======================================================  =========  ======  =========  =========  ==========
+``grp_data``, ``grp_valid``, ``grp_first``,             in         func    450 ps     0 ps
 ``grp_seam``, ``fct_gain``, ``fct_load``,
 ``cfg_addr``, ``cfg_wdata``, ``cfg_write``,
 ``cfg_read``, ``rst_n``
-``code_data``, ``code_strobe``                          out        func    600 ps     40 fF
-``cfg_rdata``                                           out        func    600 ps     10 fF
-every input and output, ``scan_*`` included             both       shift   4 ns       as func
-======================================================  =========  ======  =========  ==========
+``code_data``, ``code_strobe``                          out        func    600 ps     0 ps       40 fF
+``cfg_rdata``                                           out        func    600 ps     0 ps       10 fF
+every input, ``scan_*`` included                        in         shift   4.5 ns     0 ps
+every output, ``scan_*`` included                       out        shift   4 ns       -10 ps     as func
+======================================================  =========  ======  =========  =========  ==========
 
 The budgets follow from the period, the crossing wire and the registers at
 both ends. Every partition input comes from a launch register that the top
@@ -153,7 +158,15 @@ middle band and the east channel to the east band, some 230 um with the
 top's buffers. The code outputs carry 40 fF in the partition's constraints,
 the channel wire of about 120 um from an east copy to the east band, so
 that the partition sizes its output drivers to reach the east band without
-a buffer. In shift mode every port has 4 ns, since scan shifts at 10 ns.
+a buffer. In shift mode the top's scan pins have 4 ns, since scan shifts
+at 10 ns. The top's wire from its scan pins to a partition's scan inputs
+adds up to 0.18 ns, so the partition's inputs have 4.5 ns in that mode,
+and its outputs hold 10 ps past the mean clock, since the top's scan flops
+that take them are clocked up to 9 ps later than the partition's mean.
+Revisions up to 2.0 gave every port 4 ns with a minimum of 0 ps in shift
+mode, which the flat layouts did not meet at the scan pins (4.18 ns at a
+scan input and 8.8 ps of hold short at a scan output in 2.0), though flat
+timing passed.
 
 The worst slack of each group in each placement, from the flat timing of
 both levels, is given in section Flat timing below.

@@ -79,6 +79,13 @@ partition's RTL is that of 1.1. Floorplans, pins, grids, clock structure,
 modes, constraints and port budgets are those of 1.1. The spare groups are
 described in Lacewing-BIF integration notes, Spare cells.
 
+Revision 3.0 adds a faster speed grade to the same design. One layout,
+closed with ``clk`` at 870 ps (1.15 GHz), is signed off twice: at the
+base grade's 941 ps against the base limits, and at 870 ps against the
+grade's own. Codes per cycle, latency in cycles, function, floorplans,
+pins, grids, spares, modes and clock names are those of 2.0, and the RTL
+is that of 2.0. The grade's budgets are given in section Speed grades.
+
 Beam-group partition
 --------------------
 
@@ -422,6 +429,40 @@ The read of the farthest bank has a full cycle from E2 to the pair read
 register in its pin channel, and the crossing to the farthest partition is spread over
 E3 to E7.
 
+Speed grades
+------------
+
+The block has two speed grades, which share one layout. The base grade
+runs ``clk`` at 941 ps (1.0625 GHz) and the 1.15 GHz grade at 870 ps, and
+the layout is closed at 870 ps. The external paths do not get faster with
+the core clock, so the port budgets are the same absolute figures in both
+grades, and the time left inside the block shrinks by 71 ps. The budgets
+of both grades are listed below.
+
+================================  ==========  ===========  ==========  ===========
+Figure                            Base grade               1.15 GHz grade
+--------------------------------  -----------------------  -----------------------
+\                                 Budget      Inside       Budget      Inside
+================================  ==========  ===========  ==========  ===========
+``clk`` period, func              941 ps                   870 ps
+``clk`` period, shift             10 ns                    10 ns
+Crossing and reset bound          941 ps                   870 ps
+``rin_data``, ``rin_valid`` in    612 ps      299 ps       612 ps      228 ps
+``rin_ready`` out                 612 ps      299 ps       612 ps      228 ps
+``mod_code``, ``mod_strobe`` out  425 ps      486 ps       425 ps      415 ps
+``pc_facet``, ``pc_start`` in     470 ps      441 ps       470 ps      370 ps
+``scan_*`` in func, 40%           376 ps      535 ps       348 ps      492 ps
+``apb_*``, ``scan_*`` in shift    4 ns        5.97 ns      4 ns        5.97 ns
+Partition input delay             450 ps      461 ps       450 ps      390 ps
+Partition output delay            600 ps      311 ps       600 ps      240 ps
+================================  ==========  ===========  ==========  ===========
+
+Uncertainty (30 ps setup, 8 ps hold) and the 5% OCV derates are the same in
+both grades. The partition's budgets are the top's, as measured flat in
+each of the four placements (Lacewing-BIF integration notes, Speed grades),
+and the time left inside serves the partition's registers at its pins. The
+pass buffer keeps its 7 cycles from every bank to every partition.
+
 SRAM timing
 -----------
 
@@ -622,6 +663,7 @@ Target                          Value
 ==============================  ==========================================================
 Setup                           no negative slack at SS (0.63 V, 100 C), 941 ps, 5% OCV,
                                 30 ps uncertainty
+Setup, 1.15 GHz grade           the same at 870 ps, on the same layout
 Hold                            no negative slack at SS and FF, 8 ps uncertainty
 Throughput                      32 codes per cycle in sustained full-rate sweeps
 Pass-buffer latency             7 cycles or fewer from every bank to every partition,

@@ -1001,10 +1001,36 @@ listed below.
        more than 10 um by legalization.
      - as planned
      - DR-19, DR-21
+   * - partition port budgets
+     - The top's share of each partition port budget in each of the four
+       placements, from the flat layout: the latest and earliest arrival at
+       each input pin and the top's required times at each output pin,
+       counted from that copy's mean register clock, against the
+       partition's own budgets in func and shift. Three bad inputs (the
+       sessions as they are must pass, a 100 ps input budget and a missing
+       session must fail).
+     - every budget holds
+     - DR-23
+   * - RTL of release 2.0
+     - The files of ``rtl/`` against those of release 2.0, commit
+       ``2ed315f``, so that revision 3.0 keeps every register.
+     - equal
+     - DR-24
 
 Revision 2.0 is checked by the same scripts on both of its levels. The
 spare cells of both levels are measured by make check-spares, whose
 thirteen bad inputs must each fail (make check-spares-open).
+
+Revision 3.0 is checked in both speed grades. Flat timing, the pass-buffer
+latency, the SRAM clock leads, the partition port budgets and the IR split
+depend on the clock and run once a grade, with the grade's constraints and
+period and its sign-off power. The scan shift, reset, SLVT, floorplan,
+spare, overflow and Liberty checks read the one layout and serve both
+grades. The testbench of 2.0 runs unchanged on the 3.0 RTL and on the
+netlists of both levels in both grades, inside the sign-off command. The
+ingress window script (``make ingress-window``) measures the setup and
+hold window of each ``rin_*`` input, flat, for the run records; it judges
+nothing.
 
 The benches of the scan shift, four-state reset and pass-buffer latency
 simulations print their verdict and end in ``$fatal`` on a failure, so that
@@ -1026,6 +1052,8 @@ Each landing runs the checks below, which aim at 20 minutes in total:
   synthesized netlist
 * the floorplan rules script
 * the full-scale flag proof and its bad inputs
+* the testbench at the 1.15 GHz grade's period on the RTL of both levels,
+  and the early check of both levels with the grade's constraints
 
 The full sign-off runs outside CI. It rebuilds each level from a clean
 checkout to GDS and runs the command and the project's scripts. The design is

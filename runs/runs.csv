@@ -40,3 +40,13 @@ spr-1,bif_top,signoff,f029df1,a6705cc,49.3,0,4.4,0,0,17797,2967.9,12.9,5.0,016-r
 spr-1,bif_top_trial,signoff,f029df1,a6705cc,48.0,0,4.4,0,0,17797,2967.9,12.9,5.0,016-revision-2.0
 rel-4,beam_group,signoff,f029df1,2ed315f,66.6,0,6.2,0,0,18785,3092.8,59.6,2.3,release
 rel-4,bif_top,signoff,f029df1,2ed315f,49.3,0,4.4,0,0,17797,2967.9,12.9,5.0,release
+grd-1,flat,flat timing 870 ps,f029df1,2ed315f,-33.3,,11.7,,,,,,,017-release-2.0-at-870ps
+grd-2,flat,flat timing 870 ps,f029df1,8fdc5ec,-3.5,,0.8,,,,,,,018-speed-grade-1150
+grd-3,flat,flat timing 870 ps,f029df1,b9bb653,18.0,0,0.8,,,,,,,018-speed-grade-1150
+grd-3,bif_top_1150,signoff,f029df1,b9bb653,35.8,0,0.7,,0,18532,3045.7,13.3,4.1,018-speed-grade-1150
+grd-3,beam_group_1150,signoff,f029df1,b9bb653,36.2,0,6.0,0,0,19044,3116.1,60.1,5.2,018-speed-grade-1150
+grd-4,beam_group,signoff,f029df1,1f01ee1,90.3,0,5.7,0,0,19101,3118.9,60.1,3.8,018-speed-grade-1150
+grd-4,beam_group_1150,signoff,f029df1,1f01ee1,19.3,0,5.7,0,0,19101,3118.9,60.1,3.8,018-speed-grade-1150
+grd-4,bif_top_1150,signoff,f029df1,1f01ee1,36.6,0,2.2,1,0,18380,3015.9,13.2,6.0,018-speed-grade-1150
+grd-4,flat,flat timing 870 ps,f029df1,1f01ee1,14.7,0,5.8,,,,,,,018-speed-grade-1150
+grd-4,flat,flat timing 941 ps,f029df1,1f01ee1,85.7,0,5.8,,,,,,,018-speed-grade-1150
