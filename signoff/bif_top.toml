@@ -79,12 +79,14 @@ load_ff   = 10
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v", "tb/models/sram_model.v"]
 
-# Hardened partition, four placed copies
+# Hardened partition, four placed copies. Its own run is named, since the
+# 1.15 GHz grade's run of the same GDS stands beside it with more power.
 [[macro]]
 name = "beam_group"
 lef  = "build/beam_group/views/beam_group.lef"
 gds  = "build/beam_group/final.gds"
 lib  = { slow = "build/beam_group/views/beam_group_SS.lib", fast = "build/beam_group/views/beam_group_FF.lib", typical = "build/beam_group/views/beam_group_TT.lib" }
+report = "build/signoff/beam_group/report.json"
 
 # Line-delay SRAM inside each partition
 [[macro]]

@@ -79,7 +79,8 @@ load_ff   = 10
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v", "tb/models/sram_model.v"]
 
-# Hardened partition, four placed copies, signed off at the grade
+# Hardened partition, four placed copies, with its run at the grade, which
+# gives the partitions' power at 870 ps
 [[macro]]
 name = "beam_group"
 lef  = "build/beam_group/views/beam_group.lef"
