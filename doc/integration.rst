@@ -349,39 +349,31 @@ checked again against these rules.
 Flat timing
 ===========
 
-The top of revision 2.0 was timed flat with the final netlists and
+The top of revision 3.0 was timed flat with the final netlists and
 extracted parasitics of both levels, each partition copy under its own
-instance path, in func and shift at SS and FF, by make flat-timing in the
-release run of commit 2ed315f. The full reports and the worst path of each
-class are in Lacewing-BIF flat timing, and every class passes. The worst
-slack through each partition port group and placement is listed below in
-ps, as setup at SS and hold at FF in func mode. The scan outputs keep at
-least 17.7 ps of hold.
+instance path, in func and shift at SS and FF, once a grade, by make
+flat-timing in the release run. The full reports, the worst path of each
+class and the worst slack through each partition port group and placement
+are in the two flat-timing records of the release run, one a grade, and
+every class passes in both. The worst figures are listed below
+in ps.
 
-===========  =========  ===============  ===============  ===============  ===============
-Group        Direction  u_group0         u_group1         u_group2         u_group3
-===========  =========  ===============  ===============  ===============  ===============
-cfg_addr     input      355.7 / 104.3    374.1 / 91.1     379.5 / 97.5     380.7 / 96.3
-cfg_read     input      586.8 / 81.0     587.7 / 69.7     594.7 / 81.1     625.1 / 69.0
-cfg_wdata    input      343.9 / 110.6    365.4 / 97.2     462.0 / 89.7     462.6 / 89.8
-cfg_write    input      585.8 / 81.8     580.8 / 72.0     578.0 / 88.5     620.5 / 70.9
-fct_gain     input      339.8 / 124.8    338.6 / 111.3    433.7 / 69.1     484.2 / 79.1
-fct_load     input      485.2 / 125.3    505.3 / 108.6    585.8 / 76.6     560.1 / 87.3
-grp_data     input      598.5 / 48.5     628.4 / 40.9     601.0 / 40.0     582.0 / 48.6
-grp_first    input      595.2 / 76.0     614.3 / 60.8     605.7 / 62.2     634.7 / 52.2
-grp_seam     input      662.8 / 52.7     539.0 / 102.1    679.8 / 35.9     675.4 / 39.6
-grp_valid    input      620.4 / 66.3     644.6 / 49.2     644.3 / 46.8     630.0 / 54.4
-rst_n        input      304.8 / 209.0    318.5 / 198.2    457.9 / 137.0    406.1 / 158.9
-cfg_rdata    output     539.9 / 64.5     471.2 / 78.2     472.3 / 85.6     493.1 / 70.5
-code_data    output     462.1 / 61.4     480.3 / 52.4     661.6 / 28.8     570.2 / 27.1
-code_strobe  output     476.6 / 77.1     514.3 / 149.8    574.2 / 115.0    511.1 / 144.6
-===========  =========  ===============  ===============  ===============  ===============
+==============================  ==========  ==========
+Figure                          941 ps      870 ps
+==============================  ==========  ==========
+setup at SS, all paths          +85.7       +14.7
+setup at SS, ingress            +88.8       +17.8
+hold at FF, all paths           +5.8        +5.8
+==============================  ==========  ==========
 
-The worst setup slack of the flat hierarchy is +37.7 ps, on the ingress at
-SS, and the worst hold slack +5.6 ps, on the scan path from a spare flop of
-the top, at FF in func mode. Every partition port group keeps at least 305 ps of setup
-and 27.1 ps of hold in every placement, so the one set of budgets holds in
-all four.
+The worst setup path of both grades lies inside a partition, on a
+seam-blend lane, and the worst hold path is a scan path inside a
+partition. make partition-budgets times the same layouts and gives, for
+each copy and port group, the part of each partition budget that the top
+takes. Every budget holds in all four placements in both grades, with the
+smallest margins at the partition's data input hold (1.0 ps of the 0 ps
+minimum, ``grp_data`` of ``u_group1``) and at its scan output hold in
+shift (0.5 ps of the -10 ps minimum).
 
 Registers
 =========
