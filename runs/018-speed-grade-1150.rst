@@ -204,11 +204,16 @@ The top's global route ended one track over the router's reserved
 capacity (a quarter of each layer's tracks) on one M3 gcell edge of the
 egress band at (336.3, 115.1) um, where the router counted free tracks,
 and the repair on global routes left the same edge. Detailed routing was
-clean and every sign-off passed. A copy of the flow with a reserve of 0.24
-on every layer moved the edge to (281.6, 114.0) um and left one track
-again, so the router ends its iterations once every edge over its reserve
-still has free tracks; 2.0's layout ended with none. The item
-stands in signoff/pending.
+clean and every sign-off passed. The edge carries 28 routes against a
+capacity of 27, among them the clock roots of the two egress code gates
+and the nets of the east pins. Three attempts on copies of the flow each
+left one track: a reserve of 0.24 on every layer moved the edge to (281.6,
+114.0) um, where the placement had changed with it; routing again three
+times from the congested route ended on the same edge; and a reserve of
+0.20 on M3 alone, after the tree, left the same edge at (336.3, 115.1) um.
+The router ends its iterations once every edge over its reserve still has
+free tracks, and 2.0's layout ended with none. The item stands in
+signoff/pending with its figure of one track.
 
 Not checked here
 ================

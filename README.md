@@ -140,10 +140,13 @@ Closed:
 
 Open:
 - The top's global route ends one track over the router's reserved
-  capacity on one M3 gcell edge of the egress band, before and after its
-  repair, so `make check-overflow` fails; the router counts free tracks
-  there, and detailed routing and DRC are clean. One attempt (a reserve of
-  0.24) moved the edge and left one track; it is listed in signoff/pending.
+  capacity on one gcell edge of the egress band (28 routes against 27,
+  among them the clock roots of the two egress code gates), before and
+  after its repair, so `make check-overflow` fails; the router counts free
+  tracks there, and detailed routing and DRC are clean. Three attempts
+  (a reserve of 0.24 on every layer, routing again from the congested
+  route, a reserve of 0.20 on M3) each left one track (run 018); the item
+  stands in signoff/pending with that figure.
 - The thinnest margins of the 870 ps grade: the top's hold at FF on the
   ingress is +2.2 ps in sign-off, where the ECO's own session counted 10 ps
   (the two timers pick different reference registers for the port
