@@ -50,3 +50,7 @@ grd-4,beam_group_1150,signoff,f029df1,1f01ee1,19.3,0,5.7,0,0,19101,3118.9,60.1,3
 grd-4,bif_top_1150,signoff,f029df1,1f01ee1,36.6,0,2.2,1,0,18380,3015.9,13.2,6.0,018-speed-grade-1150
 grd-4,flat,flat timing 870 ps,f029df1,1f01ee1,14.7,0,5.8,,,,,,,018-speed-grade-1150
 grd-4,flat,flat timing 941 ps,f029df1,1f01ee1,85.7,0,5.8,,,,,,,018-speed-grade-1150
+rel-5,beam_group,signoff,f029df1,625414d,90.3,0,5.7,0,0,19101,3118.9,60.1,3.8,release
+rel-5,beam_group_1150,signoff,f029df1,625414d,19.3,0,5.7,0,0,19101,3118.9,60.1,3.8,release
+rel-5,bif_top,signoff,f029df1,625414d,107.6,0,2.2,1,0,18380,3015.9,13.2,6.0,release
+rel-5,bif_top_1150,signoff,f029df1,625414d,36.6,0,2.2,1,0,18380,3015.9,13.2,6.0,release
