@@ -4,6 +4,166 @@ Lacewing-BIF release record
 
 .. sectnum::
 
+Release 3.0
+===========
+
+Release 3.0 of Lacewing-BIF is commit ``625414d``. It adds a 1.15 GHz
+speed grade to the design of release 2.0: one layout, closed with ``clk``
+at 870 ps, signed off at 941 ps under ``beam_group`` and ``bif_top`` with
+the specification's limits, and at 870 ps under ``beam_group_1150`` and
+``bif_top_1150`` with the grade's. The RTL, model, testbench, floorplans,
+pins, grids, spare plan, modes and clock names are those of 2.0, following
+review cases DR-23 and DR-24.
+
+The release run was one ``make signoff`` from a clean clone of that commit.
+It rebuilt both levels from the sources to GDS, signed off all four
+configurations on that one build, and ran every project check, the
+clock-dependent ones once a grade. Both final DEFs and netlists came out identical, byte for byte,
+to those of the working build of run 018, and the run left the clone's
+checkout as it was.
+
+**All four configurations give SIGNOFF PASS, and the design is not
+signed off**, because one project check fails: the top's global route ends
+one track over the router's reserve on one gcell edge (make
+check-overflow). The release run took 141 minutes and ended with ``make
+signoff failed: overflow``. Every other project check passed in both
+grades.
+
+Sign-off runs
+-------------
+
+The runs of the release are listed below.
+
+================================================  ===============  ======================================
+Run                                               Configuration    Verdict
+================================================  ===============  ======================================
+``signoff run signoff/beam_group.toml``           beam_group       SIGNOFF PASS, 28 checks passed
+``signoff run signoff/beam_group_1150.toml``      beam_group_1150  SIGNOFF PASS, 28 checks passed
+``signoff run signoff/bif_top.toml``              bif_top          SIGNOFF PASS, 29 checks passed
+``signoff run signoff/bif_top_1150.toml``         bif_top_1150     SIGNOFF PASS, 29 checks passed
+================================================  ===============  ======================================
+
+A first release run, of commit ``8cc3ae2``, was stopped after its top
+failed the record check at 941 ps: with the partition's runs of both grades
+on one GDS under ``build/signoff``, the top took the power of the 870 ps
+run, 287.4 mW against the 279.0 mW recorded. The top's base-grade
+configuration now names its partition's run, and the release commit is the
+next one. The lock check is not applicable in a clean clone, which holds no
+copy of the locked limits.
+
+``signoff run --release`` ran on the working build of run 018, whose
+DEFs and netlists equal the release run's, after the release run's own
+sign-offs: SIGNOFF PASS at ``beam_group`` (29 checks, the lock included),
+``beam_group_1150`` (29) and ``bif_top`` (30), and at ``bif_top_1150``
+(30).
+
+Change
+------
+
+The change is described in runs 017 and 018 and in the documents.
+
+* Grade: constraints of both levels and modes at 870 ps (period, one-cycle
+  crossing bound, scan pins at 40% in func), design files and sign-off
+  configurations of the grade, the partition's budgets judged on the flat
+  layout in all four placements, and every clock-dependent check run once
+  a grade.
+* Layout: synthesis and every stage at 870 ps. The top's ECO trims hold
+  cells off the ingress inputs against each bit's hold at FF, with its
+  port sessions reading the constraints on the extracted layout. The
+  partition's tree stage keeps clock buffers off the dead ends of the
+  channel rails.
+* Budgets: the partition's shift budgets follow the top, 4.5 ns at its
+  inputs and a minimum of -10 ps at its outputs. The functional budgets
+  and every external budget are those of 2.0.
+
+The figures of the release run are listed below beside those of release
+2.0.
+
+=================================  ================  ================  ================
+Figure                             2.0, 941 ps       3.0, 941 ps       3.0, 870 ps
+=================================  ================  ================  ================
+partition setup, hold (ps)         +66.6, +6.2       +90.3, +5.7       +19.3, +5.7
+top setup, hold (ps)               +49.3, +4.4       +107.6, +2.2      +36.6, +2.2
+flat setup, hold (ps)              +37.7, +5.6       +85.7, +5.8       +14.7, +5.8
+partition power (mW)               52.0              52.0              54.1
+top power with partitions (mW)     278.9             279.0             289.6
+partition IR drop, VDD, VSS        0.40%, 0.18%      0.19%, 0.21%      0.20%, 0.22%
+top IR drop, VDD, VSS              1.81%, 2.06%      1.83%, 2.06%      1.91%, 2.14%
+summed IR drop, VDD, VSS           2.21%, 2.24%      2.02%, 2.26%      2.11%, 2.36%
+placed cells, partition, top       18,785, 17,797    19,101, 18,380    the same
+SLVT share, partition, top         2.3%, 5.0%        3.8%, 6.0%        the same
+utilization at placement           55.7%             56.0%             the same
+=================================  ================  ================  ================
+
+Project checks
+--------------
+
+The project's own checks in the release run are listed below. Those marked
+"each grade" ran once at 941 ps and once at 870 ps.
+
+===========================  =================================================  ========
+Check                        What it holds                                      Result
+===========================  =================================================  ========
+make rtl-release-2.0         ``rtl/`` equal to that of release 2.0              pass
+make flag-proof              the flag rule on the register block, and three     pass
+                             bad inputs that fail
+make mutant-window,          top 109 and top 97 proved equal under the          pass
+mutant-bridge                interface's rules, and their bad inputs fail
+make bench-faults            the testbench's checks fail on their bad copies    pass
+make checks                  scan shift through all 11 chains, four-state       pass
+                             reset on the RTL and the final netlists, SLVT
+make latency-netlist,        7 cycles from every bank to every partition, RTL   pass
+each grade                   and final netlists
+make clock-reports,          every SRAM clock lead within its window            pass
+each grade
+make flat-timing,            flat timing with the four partitions, every        pass
+each grade                   driven net annotated
+make partition-budgets,      every partition budget in all four placements,     pass
+each grade                   and its bad inputs fail
+ir_split.py, each grade      drop of both levels within 3% per rail             pass
+check_floorplan.tcl          utilization, channels, pin sides, layers, scan     pass
+make check-overflow          no global-route overflow at either level           **fail**
+make check-spares            spares of both levels against the plan, and its    pass
+                             bad inputs fail
+make views                   both LEF abstracts against their DEFs              pass
+make liberty-check           both levels' Liberty views against flat timing     pass
+                             within 10 ps
+===========================  =================================================  ========
+
+The records that these checks wrote (the clock reports, the latency tables
+and the flat-timing summaries of both grades) name commit ``625414d`` and
+were published with make records.
+
+Closed and open
+---------------
+
+Closed in this release: the 1.15 GHz grade at every sign-off
+configuration, review cases DR-23 and DR-24, and the partition's VDD drop
+at its clock trunk buffer (0.40% in 2.0, 0.19% at 941 ps and 0.20% at
+870 ps).
+
+Open, and written down in the documents:
+
+* The top's global route ends one track over the router's reserved
+  capacity on one M3 gcell edge of the egress band, before and after its
+  repair, so make check-overflow fails. The router counts free tracks on
+  that edge, detailed routing and DRC are clean, and three attempts each
+  left one track. It stands in signoff/pending with that figure.
+* The top's hold on the ingress at FF is +2.2 ps in the 870 ps sign-off,
+  against 10 ps in the ECO's own session, because the two timers pick
+  different reference registers for the port budgets.
+* The partition's scan outputs leave 0.5 ps to the top in shift, and its
+  data inputs 1.0 ps of the hold budget in func.
+* The sign-off command counts the survivors of 1.1 in its own draw, within
+  its bars, and top 10 in runs where its proof does not end. Top 97 and
+  109 are equal only under the interface's rules.
+* At the top, some cells lie 47 to 55 um from the nearest spare group, and
+  the trial fix of 2.0 was not built on the 3.0 layout.
+
+Figures that rest on the kit's fakeram SRAM views (SRAM paths, macro power,
+IR drop) are estimates, since those views come from an abstract model with a
+single typical corner.
+
 Release 2.0
 ===========
 
@@ -78,8 +238,8 @@ placed cells, top                  17,965                  17,797 (17,589 withou
                                                            the 208 spares)
 partition utilization              58.9%                   59.6% (58.9% without
                                                            spares)
-partition IR drop, VDD, VSS       0.26% and 0.23%         0.40% and 0.18%
-top IR drop, VDD, VSS             1.79% and 2.06%         1.81% and 2.06%
+partition IR drop, VDD, VSS        0.26% and 0.23%         0.40% and 0.18%
+top IR drop, VDD, VSS              1.79% and 2.06%         1.81% and 2.06%
 static IR drop, summed, VDD, VSS   2.05% and 2.29%         2.21% and 2.24%
 SLVT share, partition and top      3.0% and 1.8%           2.3% and 5.0%
 scan chains, flops                 2,999 to 3,000 and 79   3,017 to 3,018 and 80

@@ -36,13 +36,18 @@ register block, one at the APB bridge on `pclk`, one at the sequencer, three
 at the splitter and crossbar, two in each band, one at the facet gain table
 and one in each bank pin channel. Revision 3.0 places them by the same plan.*
 
-Revision 3.0 is built in run 018 from commit `1f01ee1` of the flow: SIGNOFF
-PASS at `beam_group`, `beam_group_1150`, `bif_top` and `bif_top_1150` on
-one layout, and every project check passes in both grades but one: the
-top's global route ends one track over the router's reserve on one gcell
-edge (`make check-overflow`), which stands open in signoff/pending. The
-figures below come from that working build. signoff/pending holds that
-one row.
+Version 3.0, commit `625414d`. **All four sign-off configurations pass,
+and the design is not signed off**, because one project check fails. The
+release run, one `make signoff` from a clean clone of commit `625414d`
+(141 minutes), gave SIGNOFF PASS at `beam_group`, `beam_group_1150`,
+`bif_top` and `bif_top_1150` on one build, and every project check passed
+in both grades but `make check-overflow`: the top's global route ends one
+track over the router's reserve on one gcell edge, which stands in
+signoff/pending with three attempts. `signoff run --release` gives SIGNOFF
+PASS at all four configurations on the working build, whose DEFs and netlists equal
+the release run's. The figures below come from the release run unless
+another is named, and the release record is
+[doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
