@@ -90,4 +90,5 @@ def main():
     print(f"wrote {picture_path}, {width} x {height} pixels, {len(cells)} gcells, {over} above 100 %")
 
 
-main()
+if __name__ == "__main__":
+    main()
