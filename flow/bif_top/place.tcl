@@ -42,6 +42,91 @@ global_placement -timing_driven -routability_driven -density $place_density \
 check_timing_setup */SI
 
 # ============================================================================
+# East pin drivers
+# ============================================================================
+
+# The egress registers drive the east pins through an inverter or buffer
+# (the scan flops have only QN). The timing-driven placer left 29 of them
+# in the centre column at 870 ps (77 at 941 ps in 2.0), over 100 um from
+# their pins, and the tree builder then put the code gates of groups 0 and
+# 1 in the egress band with their registers' majority, so that both gates'
+# root trunks, at double spacing, ran from the band through the mouth of
+# the east channel to the centre column. There, one gcell edge of the
+# band's west column took 28 routes against 27. Each east pin's driving
+# register, found back through buffers and inverters, is moved with those
+# cells to the band at its pin's height when it lies west of the band, and
+# legalization places them.
+proc single_input_driver {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs $iterm
+        }
+    }
+    if {[llength $inputs] != 1} {
+        return NULL
+    }
+    foreach iterm [[[lindex $inputs 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc place_pin_drivers {patterns band_west band_east} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set east 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set east 1
+            }
+        }
+        if {!$east || [$bterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set chain {}
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set chain [list [$iterm getInst]]
+            }
+        }
+        while {$chain ne {} && [[[lindex $chain end] getMaster] getName] ne "" &&
+               [regexp {^(BUF|INV|HB)} [[[lindex $chain end] getMaster] getName]]} {
+            set before [single_input_driver [lindex $chain end]]
+            if {$before eq "NULL"} {
+                break
+            }
+            lappend chain $before
+        }
+        if {$chain eq {} || ![[[lindex $chain end] getMaster] isSequential]} {
+            error "east pin $name: no register behind its buffers"
+        }
+        set pin [$bterm getBBox]
+        foreach inst $chain {
+            if {[$inst isFixed] || [[$inst getBBox] xMin] >= $band_west} {
+                continue
+            }
+            set box [$inst getBBox]
+            set x [expr {($band_west + $band_east) / 2 - [$box getDX] / 2}]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$box getDY] / 2}]
+            $inst setLocation $x $y
+            incr moved
+        }
+    }
+    return $moved
+}
+
+set block [ord::get_db_block]
+set band_west [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] xMax] : 0}}]]
+set band_east [[$block getCoreArea] xMax]
+puts "east pin registers and drivers moved to the egress band: [place_pin_drivers $east_ports $band_west $band_east]"
+
+# ============================================================================
 # Spare cells
 # ============================================================================
 
