@@ -234,15 +234,23 @@ $(TOP)/stamps/route: FORCE $(TOP)/stamps/cts flow/bif_top/route.tcl flow/bif_top
 $(TOP)/4_route.odb: $(TOP)/stamps/route
 	$(call run_stage,flow/bif_top/route.tcl,$(TOP)/logs/4_route.log,SDC=$(TOP_SDC))
 
-$(TOP)/stamps/eco: FORCE $(TOP)/stamps/route flow/bif_top/eco.tcl flow/bif_top/port_slacks.tcl | $(TOP)/4_route.odb
+$(TOP)/stamps/eco: FORCE $(TOP)/stamps/route flow/bif_top/eco.tcl flow/bif_top/port_slacks.tcl \
+        scripts/open_parasitics.tcl | $(TOP)/4_route.odb
 	$(write_stamp)
 
 # The port inputs' slacks come from sessions of one corner each, as
-# sign-off times them, ahead of the ECO round
+# sign-off times them, on OpenROAD's extraction of the routed DEF as
+# sign-off's, ahead of the ECO round
+PORT_SPEF := $(TOP)/parasitics/5_eco_ports_open.spef
 $(TOP)/5_eco.odb: $(TOP)/stamps/eco
-	$(call run_stage,flow/bif_top/port_slacks.tcl,$(TOP)/logs/5_eco_ports_SS.log,CORNER=SS SDC=$(TOP_SDC))
-	$(call run_stage,flow/bif_top/port_slacks.tcl,$(TOP)/logs/5_eco_ports_FF.log,CORNER=FF SDC=$(TOP_SDC))
-	$(call run_stage,flow/bif_top/eco.tcl,$(TOP)/logs/5_eco.log,SDC=$(TOP_SDC))
+	@mkdir -p $(TOP)/logs $(TOP)/parasitics
+	@echo "scripts/open_parasitics.tcl"
+	@LEVEL=bif_top DEF=$(TOP)/4_route.def SPEF=$(PORT_SPEF) openroad -no_splash -threads $(THREADS) -exit \
+	    scripts/open_parasitics.tcl > $(TOP)/logs/5_eco_ports_parasitics.log 2>&1 || \
+	    (tail -40 $(TOP)/logs/5_eco_ports_parasitics.log; exit 1)
+	$(call run_stage,flow/bif_top/port_slacks.tcl,$(TOP)/logs/5_eco_ports_SS.log,CORNER=SS SDC=$(TOP_SDC) PORT_SPEF=$(PORT_SPEF))
+	$(call run_stage,flow/bif_top/port_slacks.tcl,$(TOP)/logs/5_eco_ports_FF.log,CORNER=FF SDC=$(TOP_SDC) PORT_SPEF=$(PORT_SPEF))
+	$(call run_stage,flow/bif_top/eco.tcl,$(TOP)/logs/5_eco.log,SDC=$(TOP_SDC) PORT_SPEF=$(PORT_SPEF))
 
 $(TOP)/stamps/final: FORCE $(TOP)/stamps/eco flow/bif_top/final.tcl | $(TOP)/5_eco.odb
 	$(write_stamp)
@@ -391,7 +399,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 
 signoff: final-beam_group views-beam_group final-bif_top signoff/bif_top.feeds.toml
-	@echo "revision 3.0: sign-off of beam_group and bif_top at 941 and 870 ps"; \
+	@echo "revision 3.1: sign-off of beam_group and bif_top at 941 and 870 ps"; \
 	failed=""; \
 	signoff run signoff/beam_group.toml -j $(SIGNOFF_JOBS) || failed="$$failed beam_group"; \
 	signoff run signoff/beam_group_1150.toml -j $(SIGNOFF_JOBS) || failed="$$failed beam_group_1150"; \
@@ -410,7 +418,7 @@ signoff: final-beam_group views-beam_group final-bif_top signoff/bif_top.feeds.t
 	$(SUBMAKE) views || failed="$$failed views"; \
 	$(SUBMAKE) liberty-check || failed="$$failed liberty-check"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step of revision 3.0 passed"
+	echo "make signoff: every step of revision 3.1 passed"
 
 # ============================================================================
 # RTL of release 2.0

@@ -130,3 +130,30 @@ $(WINDOW_WORK)/%.tsv: scripts/ingress_window.tcl $(FLAT_INPUTS)
 	PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
 	$(TIMER) scripts/ingress_window.tcl > $(WINDOW_WORK)/$*.log 2>&1 \
 	|| (rm -f $@; grep -v "^Warning 1212" $(WINDOW_WORK)/$*.log | tail -20; exit 1)
+
+# ============================================================================
+# Ingress ports as sign-off times them
+# ============================================================================
+
+# Setup at SS and hold at FF of every endpoint that a functional input
+# reaches, each corner in a session of its own on OpenROAD's extraction of
+# the final top, as sign-off's parasitics are, with the top's constraints
+# alone (port budgets from the top's own registers). PORTS_LABEL names the
+# layout in the table.
+PORTS_WORK  ?= build/ingress_ports
+PORTS_DEF   ?= $(TOP)/final.def
+PORTS_DB    ?= $(TOP)/6_final.odb
+PORTS_SDC   ?= $(TOP_SDC)
+PORTS_LABEL ?= final
+
+.PHONY: ingress-ports
+ingress-ports:
+	@mkdir -p $(PORTS_WORK)
+	LEVEL=bif_top DEF=$(PORTS_DEF) SPEF=$(PORTS_WORK)/final_open.spef openroad -no_splash -threads $(THREADS) \
+	    -exit scripts/open_parasitics.tcl > $(PORTS_WORK)/extraction.log 2>&1 || (tail -20 $(PORTS_WORK)/extraction.log; exit 1)
+	$(call run_stage,flow/bif_top/port_slacks.tcl,$(PORTS_WORK)/ports_SS.log,CORNER=SS SDC=$(PORTS_SDC) \
+	    PORT_SPEF=$(PORTS_WORK)/final_open.spef DB=$(PORTS_DB) OUT=$(PORTS_WORK)/ports_SS)
+	$(call run_stage,flow/bif_top/port_slacks.tcl,$(PORTS_WORK)/ports_FF.log,CORNER=FF SDC=$(PORTS_SDC) \
+	    PORT_SPEF=$(PORTS_WORK)/final_open.spef DB=$(PORTS_DB) OUT=$(PORTS_WORK)/ports_FF)
+	python3 scripts/port_table.py --label $(PORTS_LABEL) --setup $(PORTS_WORK)/ports_SS \
+	    --hold $(PORTS_WORK)/ports_FF --out $(PORTS_WORK)/ingress_ports.tsv

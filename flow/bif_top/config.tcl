@@ -206,18 +206,36 @@ set hold_margin     5.0
 set route_hold_margin -0.1
 
 # Port inputs in the ECO stage, hold at the fast corner and setup at the
-# slow one, each timed in a session of its own corner
-set port_hold_margin  10.0
+# slow one, each timed in a session of its own corner on OpenROAD's
+# extraction, as sign-off times them. A delay cell goes on every input
+# under the hold margin there, in the smallest steps of the ladder: the
+# buffers of its path, one rung slower at a time, or a new buffer. The
+# margin is the 8 ps that sign-off should count at least, and 1 ps for the
+# round's estimate, which came out up to 0.4 ps over the routed figure.
+set port_hold_margin  9.0
 set port_hold_corner  FF
-set port_hold_cell    HB1xp67_ASAP7_75t_L
+set port_hold_ladder  {BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx5f_ASAP7_75t_SL BUFx5f_ASAP7_75t_L
+                       BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_L
+                       BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L
+                       HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_L
+                       HB4xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_L}
+set port_hold_cell    BUFx2_ASAP7_75t_L
 set port_setup_corner SS
 
-# These sessions count the port budgets from the mean clock arrival of the
-# top's own registers. Flat timing counts them from the mean of every
-# register, the partitions' included, which at 870 ps lay 15 ps later at SS,
-# so that an rin_* bit with 11.6 ps here had -3.5 ps flat. The setup margin
-# covers that and trims hold cells off the ingress until it is met.
-set port_setup_margin 30.0
+# Flat timing counts the port budgets from the mean of every register, the
+# partitions' included, on the layout tool's extraction of both levels. On
+# the release 3.0 layout its ingress setup lay 16.2 to 17.7 ps under the
+# port sessions' at 870 ps (and its hold 14.5 to 15.4 ps over them at FF),
+# bit by bit, and 14 to 15 ps under them on this layout. No delay step may
+# take an input's setup in the port sessions under this margin, so that
+# its setup stays positive flat. The window is narrow: the smallest steps
+# gave about 2.2 ps of setup at SS for each ps of hold at FF, and at this
+# margin the ingress kept at least 8.3 ps of hold in the port session and
+# 0.7 ps of setup flat at 870 ps; at 16 ps, 7.7 and 3.9 ps.
+set port_setup_margin 15.5
+
+# Delay cell before the loads of each partition scan output (ECO stage)
+set scan_exit_cell    HB1xp67_ASAP7_75t_L
 
 # Slew limit of the ECO round, in ps, under the cells' 320 ps
 set eco_max_slew     290

@@ -22,10 +22,19 @@ read_corner_views $corners [list $bank_lib $partition_lib]
 read_db $results/4_route.odb
 apply_layout_hook
 
+# The round times the routed layout on OpenROAD's extraction, as sign-off
+# does (scripts/open_parasitics.tcl, run ahead of this stage). On the
+# layout tool's own, this session saw the ingress 27 ps short of setup where
+# sign-off's parasitics left it 30 ps, and its setup repair took back the
+# hold delay that sign-off needed (ingress hold -15.8 ps in sign-off's
+# terms). The parasitics come before the
+# constraints, whose port budgets count from the clock arrivals, and again
+# after them, since a load set later is timed wrongly until then.
+set_layout_defaults
+read_spef $::env(PORT_SPEF)
 set ::clock_tree_built 1
 read_top_constraints $::env(SDC)
-set_layout_defaults
-extract_for_timing $results/parasitics/5_eco_before.spef
+read_spef $::env(PORT_SPEF)
 
 # Sign-off read one repair buffer's input at 343 ps, over the cells' limit
 # of 320 ps, which this session's extraction had kept under it, so the
@@ -52,31 +61,13 @@ proc electrical_findings {} {
 set findings [dict merge [eco_findings] [electrical_findings]]
 puts "ECO findings: $findings"
 
-# The port budgets count from the mean clock arrival, which this session
-# reads with both corners loaded and sign-off with one. At the fast corner
-# the first flop of the pclk chain met hold by 7.2 ps here and missed it by
-# 0.6 ps in sign-off, so port inputs are held to a margin at that corner.
-proc port_hold_endpoints {margin corner} {
-    set pins {}
-    foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -corner $corner \
-            -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
-        lappend pins [get_full_name [get_property $path endpoint]]
-    }
-    return [lsort -unique $pins]
-}
-set port_pins [port_hold_endpoints $port_hold_margin $port_hold_corner]
-dict set findings port_hold [llength $port_pins]
-puts "port inputs under the hold margin at $port_hold_corner: [llength $port_pins]"
-
 # Sign-off times one corner a session, and its port budgets count from a
-# register picked for that corner alone. With both corners loaded they
-# count from another register, and in one layout the port inputs with hold
-# delay met setup here by 40 ps and missed it by 0.2 ps in the final
-# stage's slow-corner session. Sessions of one corner each, run ahead of
-# this one, give the port inputs' setup and hold slacks as such a session
-# counts them. An input short on setup gives up hold delay that the fast
-# corner does not need, and this session measures what each change gains
-# and costs.
+# register picked for that corner alone; this session loads both corners.
+# Sessions of one corner each on the same extraction, run ahead of this
+# one, give the port inputs' setup and hold slacks as sign-off counts them,
+# and this session measures only what each change gains and costs. An
+# input short on setup gives up hold delay that the fast corner does not
+# need; one short of the hold margin gets delay (below).
 proc read_port_slacks {file} {
     set slacks {}
     set stream [open $file]
@@ -97,6 +88,99 @@ proc read_port_slacks {file} {
 proc endpoint_slack {pin delay corner} {
     set from [expr {$delay eq "max" ? [list -from [all_inputs -no_clocks]] : {}}]
     get_property [lindex [find_timing_paths -path_delay $delay {*}$from -to [get_pins $pin] -corner $corner] 0] slack
+}
+
+# Delay on each pin short of the hold margin, in the smallest steps the
+# ladder gives: a cell of the pin's shortest path from its port that
+# drives that path alone moves up the ladder (slower), or, where none can,
+# a plain buffer goes before the pin, once. Steps go on while the port
+# session's hold slack and this session's gain stay under the margin, and
+# a step is kept only if the port session's setup slack, less this
+# session's loss, keeps the setup margin. A new cell alone cost 22 ps of
+# setup at SS for 10 ps of hold at FF, more than most inputs needed, hence
+# the steps on cells in place first. Each pin's estimate is logged.
+proc ladder_cells {pin corner ladder} {
+    set cells {}
+    set path [lindex [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -to [get_pins $pin] -corner $corner] 0]
+    foreach point [get_property $path points] {
+        set path_pin [get_property $point pin]
+        if {[get_property $path_pin is_port] || [get_property $path_pin direction] ne "output"} {
+            continue
+        }
+        set cell [get_name [get_property $path_pin instance]]
+        set master [get_name [get_lib_cells -of_objects [get_cells $cell]]]
+        set rung [lsearch -exact $ladder $master]
+        set net [get_nets -of_objects $path_pin]
+        if {$rung >= 0 && $rung < [llength $ladder] - 1 && [llength [get_pins -of_objects $net -filter "direction == input"]] == 1} {
+            lappend cells $cell
+        }
+    }
+    return $cells
+}
+
+proc hold_port_pins {pins hold setup hold_corner setup_corner hold_margin setup_margin ladder new_cell} {
+    set changes 0
+    foreach pin $pins {
+        set hold_before  [endpoint_slack $pin min $hold_corner]
+        set setup_before [endpoint_slack $pin max $setup_corner]
+        set setup_base   [expr {[dict exists $setup $pin] ? [dict get $setup $pin] : 1e9}]
+        set hold_now     [dict get $hold $pin]
+        set setup_now    $setup_base
+        set inserted 0
+        while {$hold_now < $hold_margin} {
+            set stepped 0
+            # Each cell's first rung that gains hold within the setup
+            # margin is tried, and the one with the most hold for its setup
+            # is kept. The ladder is slower rung by rung on the whole, not
+            # at every rung, so rungs that gain nothing are passed over.
+            set best {}
+            foreach cell [ladder_cells $pin $hold_corner $ladder] {
+                set master [get_name [get_lib_cells -of_objects [get_cells $cell]]]
+                foreach rung [lrange $ladder [expr {[lsearch -exact $ladder $master] + 1}] end] {
+                    replace_cell [get_cells $cell] $rung
+                    set setup_try [expr {$setup_base + [endpoint_slack $pin max $setup_corner] - $setup_before}]
+                    set hold_try  [expr {[dict get $hold $pin] + [endpoint_slack $pin min $hold_corner] - $hold_before}]
+                    if {$setup_try < $setup_margin} {
+                        break
+                    }
+                    if {$hold_try > $hold_now + 0.05} {
+                        set worth [expr {($hold_try - $hold_now) / max(0.1, $setup_now - $setup_try)}]
+                        if {$best eq {} || $worth > [lindex $best 0]} {
+                            set best [list $worth $cell $rung]
+                        }
+                        break
+                    }
+                }
+                replace_cell [get_cells $cell] $master
+            }
+            if {$best ne {}} {
+                replace_cell [get_cells [lindex $best 1]] [lindex $best 2]
+                set stepped 1
+            }
+            if {!$stepped && !$inserted} {
+                set inserted 1
+                set cell [insert_buffer -buffer_cell $new_cell -load_pins [list $pin] -buffer_name port_hold -net_name port_hold]
+                if {[catch {$cell getName} cell]} {
+                    set cell [get_name $cell]
+                }
+                set setup_try [expr {$setup_base + [endpoint_slack $pin max $setup_corner] - $setup_before}]
+                if {$setup_try < $setup_margin && $cell ne ""} {
+                    remove_buffers [list $cell]
+                } else {
+                    set stepped 1
+                }
+            }
+            if {!$stepped} {
+                break
+            }
+            incr changes
+            set hold_now  [expr {[dict get $hold $pin] + [endpoint_slack $pin min $hold_corner] - $hold_before}]
+            set setup_now [expr {$setup_base + [endpoint_slack $pin max $setup_corner] - $setup_before}]
+        }
+        puts [format "port hold %s: hold %.1f, setup %.1f ps%s" $pin $hold_now $setup_now \
+            [expr {$hold_now < $hold_margin ? ", short of the hold margin" : ""}]]
+    }
+    return $changes
 }
 
 # Hold cells on each short path, one step less delay at a time, down to
@@ -149,6 +233,14 @@ proc trim_port_holds {setup hold setup_corner setup_margin hold_corner hold_marg
 
 set port_setup [read_port_slacks $results/reports/5_eco.ports_$port_setup_corner]
 set port_hold  [read_port_slacks $results/reports/5_eco.ports_$port_hold_corner]
+set port_pins {}
+dict for {pin slack} $port_hold {
+    if {$slack < $port_hold_margin} {
+        lappend port_pins $pin
+    }
+}
+dict set findings port_hold [llength $port_pins]
+puts "port inputs under the hold margin at $port_hold_corner in its own session: [llength $port_pins]"
 set short 0
 dict for {pin slack} $port_setup {
     if {$slack < $port_setup_margin} {
@@ -157,6 +249,36 @@ dict for {pin slack} $port_setup {
 }
 dict set findings port_setup $short
 puts "port inputs under the setup margin at $port_setup_corner in its own session: $short"
+
+# The partition's shift budgets leave the top a hold share of -10 ps at
+# each partition scan output, and the top's stitching, which takes the
+# chain's first flop by location, decides what the share comes to: in the
+# first 3.1 layout u_group3's scan_out[0] reached a flop clocked late
+# enough to leave -10.4 ps (-9.5 ps in 3.0), while the path itself kept
+# 21 ps of hold. A delay cell before the loads of each partition scan
+# output keeps the share over the budget wherever the chain goes; shift
+# setup has microseconds to spare.
+proc partition_scan_exits {partition} {
+    set exits {}
+    foreach cell [get_cells * -filter "ref_name == $partition"] {
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            if {![regexp {/scan_out\[[0-9]+\]$} [get_full_name $pin]]} {
+                continue
+            }
+            set loads [lmap load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+                get_full_name $load
+            }]
+            if {[llength $loads] == 1 && [string match scan_exit* [lindex $loads 0]]} {
+                continue
+            }
+            lappend exits $loads
+        }
+    }
+    return $exits
+}
+set scan_exits [partition_scan_exits $partition]
+dict set findings scan_exit [llength $scan_exits]
+puts "partition scan outputs without a delay cell: [llength $scan_exits]"
 
 # ============================================================================
 # Repair round
@@ -168,8 +290,9 @@ if {[eco_total $findings] > 0} {
     set record [placement_record]
 
     global_route -start_incremental
-    foreach pin $port_pins {
-        insert_buffer -buffer_cell $port_hold_cell -load_pins [list $pin] -buffer_name port_hold -net_name port_hold
+    puts "port hold steps: [hold_port_pins $port_pins $port_hold $port_setup $port_hold_corner $port_setup_corner $port_hold_margin $port_setup_margin $port_hold_ladder $port_hold_cell]"
+    foreach loads $scan_exits {
+        insert_buffer -buffer_cell $scan_exit_cell -load_pins $loads -buffer_name scan_exit -net_name scan_exit
     }
     unset_case_analysis [get_ports scan_en]
     repair_design

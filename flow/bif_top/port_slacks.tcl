@@ -17,19 +17,25 @@ set corner $::env(CORNER)
 
 read_physical_views [list $bank_lef $partition_lef]
 read_timing_views $corner [list $bank_lib $partition_lib]
-read_db $results/4_route.odb
+# The ECO stage reads the routed layout; make ingress-ports reads the
+# final one (DB, OUT)
+set layout [expr {[info exists ::env(DB)] ? $::env(DB) : "$results/4_route.odb"}]
+set output [expr {[info exists ::env(OUT)] ? $::env(OUT) : "$results/reports/5_eco.ports_$corner"}]
+read_db $layout
 apply_layout_hook
 
-# The port budgets' reference pin is picked as the constraints are read.
-# Read before extraction, they took another register than sign-off's, and
-# a bit trimmed to 10 ps of hold at FF here kept 0.7 ps in sign-off. They
-# are therefore read on the extracted layout, and the parasitics again
-# after them, since a load set later is timed wrongly until then.
+# The port budgets' reference pin is picked as the constraints are read,
+# from the clock arrivals, so the parasitics come first, and again after
+# the constraints, since a load set later is timed wrongly until then.
+# They are OpenROAD's extraction of the routed layout, as sign-off's are
+# (scripts/open_parasitics.tcl): on the layout tool's own extraction the
+# ingress registers' clock came 10.6 ps earlier at FF than on sign-off's,
+# and a bit held to 10 ps here kept 2.2 ps in sign-off.
 set_layout_defaults
-extract_for_timing $results/parasitics/5_eco_ports_$corner.spef
+read_spef $::env(PORT_SPEF)
 set ::clock_tree_built 1
 read_top_constraints $::env(SDC)
-read_spef $results/parasitics/5_eco_ports_$corner.spef
+read_spef $::env(PORT_SPEF)
 if {[info exists ::core] && [lsearch $::core -reference_pin] >= 0} {
     puts "port budget reference at $corner: [get_full_name [lindex $::core [expr {[lsearch $::core -reference_pin] + 1}]]]"
 }
@@ -41,7 +47,8 @@ if {[info exists ::core] && [lsearch $::core -reference_pin] >= 0} {
 # Setup at the slow corner and hold at the fast one, for every endpoint
 # that a functional input reaches
 set delay [expr {$corner eq $port_setup_corner ? "max" : "min"}]
-set stream [open $results/reports/5_eco.ports_$corner w]
+file mkdir [file dirname $output]
+set stream [open $output w]
 set count 0
 foreach path [find_timing_paths -path_delay $delay -from [all_inputs -no_clocks] \
         -group_path_count 100000 -endpoint_path_count 1 -slack_max 100000] {
