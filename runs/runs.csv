@@ -54,3 +54,23 @@ rel-5,beam_group,signoff,f029df1,625414d,90.3,0,5.7,0,0,19101,3118.9,60.1,3.8,re
 rel-5,beam_group_1150,signoff,f029df1,625414d,19.3,0,5.7,0,0,19101,3118.9,60.1,3.8,release
 rel-5,bif_top,signoff,f029df1,625414d,107.6,0,2.2,1,0,18380,3015.9,13.2,6.0,release
 rel-5,bif_top_1150,signoff,f029df1,625414d,36.6,0,2.2,1,0,18380,3015.9,13.2,6.0,release
+egr-1,bif_top,global route trace 3.0,f029df1,625414d,,,,1,,,,,,019-egress-band-and-ingress-hold
+egr-1,bif_top,global route trace 2.0,f029df1,2ed315f,,,,0,,,,,,019-egress-band-and-ingress-hold
+egr-2,bif_top,route (east pin registers in the band),f029df1,b463512,-1.8,-9.0,2.0,0,0,18299,3053.9,13.3,5.3,019-egress-band-and-ingress-hold
+ing-a,bif_top ingress 870 ps,ECO on the layout tool's extraction,f029df1,,39.2,,-15.8,,,,,,,019-egress-band-and-ingress-hold
+ing-b,bif_top ingress 870 ps,ECO hold cell under 10 ps,f029df1,,10.5,,9.9,,,,,,,019-egress-band-and-ingress-hold
+ing-b,flat,flat timing 870 ps ingress,f029df1,,-3.1,,,,,,,,,019-egress-band-and-ingress-hold
+ing-c,bif_top ingress 870 ps,ECO ladder margin 19 ps,f029df1,,19.8,,4.5,,,,,,,019-egress-band-and-ingress-hold
+ing-c,flat,flat timing 870 ps ingress,f029df1,,7.7,,,,,,,,,019-egress-band-and-ingress-hold
+ing-d,bif_top ingress 870 ps,ECO ladder margin 18 ps,f029df1,,17.6,,7.0,,,,,,,019-egress-band-and-ingress-hold
+ing-d,flat,flat timing 870 ps ingress,f029df1,,5.5,,,,,,,,,019-egress-band-and-ingress-hold
+ing-e,bif_top ingress 870 ps,ECO best step margin 16 ps,f029df1,,16.1,,7.7,,,,,,,019-egress-band-and-ingress-hold
+ing-e,flat,flat timing 870 ps ingress,f029df1,,3.9,,,,,,,,,019-egress-band-and-ingress-hold
+ing-f,bif_top ingress 870 ps,ECO best step margin 15 ps,f029df1,,14.4,,8.3,,,,,,,019-egress-band-and-ingress-hold
+ing-f,flat,flat timing 870 ps ingress,f029df1,,0.3,,,,,,,,,019-egress-band-and-ingress-hold
+ing-g,bif_top ingress 870 ps,ECO best step margin 15.5 ps,f029df1,,15.0,,8.3,,,,,,,019-egress-band-and-ingress-hold
+ing-g,flat,flat timing 870 ps ingress,f029df1,,0.7,,,,,,,,,019-egress-band-and-ingress-hold
+ing-g,bif_top,signoff,f029df1,,87.1,0,3.6,0,0,18301,3054.2,13.3,5.8,019-egress-band-and-ingress-hold
+ing-g,bif_top_1150,signoff,f029df1,,16.1,0,3.6,0,0,18301,3054.2,13.3,5.8,019-egress-band-and-ingress-hold
+ing-h,bif_top ingress 870 ps,ECO with scan exit cells,f029df1,6a12b0c,15.0,,8.3,0,,18309,3054.7,,5.8,019-egress-band-and-ingress-hold
+ing-h,flat,flat timing 870 ps ingress,f029df1,6a12b0c,2.6,,,,,,,,,019-egress-band-and-ingress-hold
