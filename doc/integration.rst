@@ -349,31 +349,35 @@ checked again against these rules.
 Flat timing
 ===========
 
-The top of revision 3.0 was timed flat with the final netlists and
+The top of revision 3.1 was timed flat with the final netlists and
 extracted parasitics of both levels, each partition copy under its own
 instance path, in func and shift at SS and FF, once a grade, by make
 flat-timing in the release run. The full reports, the worst path of each
 class and the worst slack through each partition port group and placement
 are in the two flat-timing records of the release run, one a grade, and
 every class passes in both. The worst figures are listed below
-in ps.
+in ps, beside those of revision 3.0.
 
-==============================  ==========  ==========
-Figure                          941 ps      870 ps
-==============================  ==========  ==========
-setup at SS, all paths          +85.7       +14.7
-setup at SS, ingress            +88.8       +17.8
-hold at FF, all paths           +5.8        +5.8
-==============================  ==========  ==========
+==============================  ==========  ==========  ==========  ==========
+Figure                          3.1, 941    3.1, 870    3.0, 941    3.0, 870
+==============================  ==========  ==========  ==========  ==========
+setup at SS, all paths          +73.6   +2.6   +85.7       +14.7
+setup at SS, ingress            +73.6   +2.6   +88.8       +17.8
+hold at FF, all paths           +5.0   +5.0   +5.8        +5.8
+==============================  ==========  ==========  ==========  ==========
 
-The worst setup path of both grades lies inside a partition, on a
-seam-blend lane, and the worst hold path is a scan path inside a
-partition. make partition-budgets times the same layouts and gives, for
-each copy and port group, the part of each partition budget that the top
-takes. Every budget holds in all four placements in both grades, with the
-smallest margins at the partition's data input hold (1.0 ps of the 0 ps
-minimum, ``grp_data`` of ``u_group1``) and at its scan output hold in
-shift (0.5 ps of the -10 ps minimum).
+In 3.1 the worst setup path at 870 ps is an ingress input: the top's ECO
+stage gives each ``rin_*`` bit hold delay until sign-off's count at FF
+reaches 8 ps, which sign-off's own timing of the ingress leaves at +16.1
+ps of setup, and flat timing counts the port budgets from the mean of every
+register, the partitions' included, 14 to 15 ps later. The worst hold path
+is a top scan path. make partition-budgets times the same layouts and
+gives, for each copy and port group, the part of each partition budget
+that the top takes. Every budget holds in all four placements in both
+grades, with the smallest margin at the partition's data output hold in
+func (4.2 ps, ``code_data`` of ``u_group2``). The top puts a delay cell
+after each partition scan output, which keeps the top's share of the
+shift hold budget (-10 ps) at every scan output.
 
 Registers
 =========

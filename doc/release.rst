@@ -4,6 +4,139 @@ Lacewing-BIF release record
 
 .. sectnum::
 
+Release 3.1
+===========
+
+Release 3.1 of Lacewing-BIF is commit ``7c88403``. It closes the top's
+one-track global-route overflow of release 3.0 at its cause and raises the
+ingress hold at FF as sign-off counts it. RTL, testbench, function,
+floorplans, outlines, pins, macros, grids, spare plan, modes, clocks, port
+budgets, both grades' limits and the router's reserve of 0.25 are those of
+3.0, and so is the partition's layout.
+
+The release run was one ``make signoff`` from a clean clone of that commit.
+It rebuilt both levels from the sources to GDS, signed off all four
+configurations on that one build and ran every project check, the
+clock-dependent ones once a grade. Both final DEFs and netlists came out identical, byte for byte, to those of the working build of run 019, the partition's DEF also to that of release 3.0, and the run left the clone's checkout as it was. The run took 142 minutes
+and ended with ``make signoff: every step of revision 3.1 passed``. **The
+design is signed off in both grades**: SIGNOFF PASS at all four
+configurations, every project check passed, and signoff/pending is empty.
+
+Sign-off runs
+-------------
+
+================================================  ===============  ======================================
+Run                                               Configuration    Verdict
+================================================  ===============  ======================================
+``signoff run signoff/beam_group.toml``           beam_group       SIGNOFF PASS, 28 checks passed
+``signoff run signoff/beam_group_1150.toml``      beam_group_1150  SIGNOFF PASS, 28 checks passed
+``signoff run signoff/bif_top.toml``              bif_top          SIGNOFF PASS, 29 checks passed
+``signoff run signoff/bif_top_1150.toml``         bif_top_1150     SIGNOFF PASS, 29 checks passed
+================================================  ===============  ======================================
+
+``signoff run --release`` ran on the working build of run 019, whose DEFs and netlists equal the release run's, after the release run: SIGNOFF PASS at ``beam_group`` (29 checks, the lock included), ``beam_group_1150`` (29) and ``bif_top`` (30); ``bif_top_1150`` followed (below). The lock check is not applicable in a clean clone,
+which holds no copy of the locked limits.
+
+Change
+------
+
+The change is described in run 019.
+
+* Egress placement: after global placement, the top's place stage moves
+  every east pin's register that lies west of the egress band, with its
+  output buffer, to the band at its pin's height (29 registers). The tree
+  builder then keeps all four egress code gates and their double-spaced
+  root trunks in the band, where in 3.0 two trunks ran down the band's
+  west column to the channel mouth and took 28 tracks of 27 there.
+* Ingress: the top's ECO stage extracts the routed top in OpenROAD, as
+  sign-off does, and its port sessions and its round time the ports on
+  that; each ingress bit under 9 ps of hold at FF climbs a ladder of
+  buffers and hold cells on its own path while its setup in those sessions
+  keeps 15.5 ps. The layout tool's own extraction had given the ingress
+  registers' clock 10.6 ps less delay at FF than sign-off's.
+* Scan: a delay cell before each partition scan output's loads at the top
+  keeps the top's share of the shift hold budget (-10 ps).
+
+The figures of the release run are listed below beside those of release
+3.0.
+
+=================================  ================  ================  ================  ================
+Figure                             3.0, 941 ps       3.0, 870 ps       3.1, 941 ps       3.1, 870 ps
+=================================  ================  ================  ================  ================
+partition setup, hold (ps)         +90.3, +5.7       +19.3, +5.7       +90.3, +5.7        +19.3, +5.7
+top setup, hold (ps)               +107.6, +2.2      +36.6, +2.2       +87.1, +3.6        +16.1, +3.6
+flat setup, hold (ps)              +85.7, +5.8       +14.7, +5.8       +73.6, +5.0        +2.6, +5.0
+ingress setup, hold at FF (ps)     --                +36.6, +2.2       --                +16.1, +8.3
+top global route overflow          1, 1              the same          0, 0              the same
+partition power (mW)               52.0              54.1              52.0         54.1
+top power with partitions (mW)     279.0             289.6             279.3         289.9
+partition IR drop, VDD, VSS        0.19%, 0.21%      0.20%, 0.22%      0.19%, 0.21%        0.20%, 0.22%
+top IR drop, VDD, VSS              1.83%, 2.06%      1.91%, 2.14%      1.79%, 2.06%        1.86%, 2.14%
+summed IR drop, VDD, VSS           2.02%, 2.26%      2.11%, 2.36%      1.98%, 2.26%        2.05%, 2.36%
+placed cells, partition, top       19,101, 18,380    the same          19,101, 18,309       the same
+SLVT share, partition, top         3.8%, 6.0%        the same          3.8%, 5.8%        the same
+utilization at placement           56.0%             the same          56.0%             the same
+=================================  ================  ================  ================  ================
+
+The ingress row gives sign-off's worst setup of an ``rin_*`` path at SS
+and the worst hold at FF of those paths as the port sessions count them on
+sign-off's extraction (sign-off's hold report lists no ``rin_*`` path among
+its five worst).
+
+Project checks
+--------------
+
+Every project check of the release run passed; those marked "each grade"
+ran once at 941 ps and once at 870 ps.
+
+===========================  =================================================  ========
+Check                        What it holds                                      Result
+===========================  =================================================  ========
+make rtl-release-2.0         ``rtl/`` equal to that of release 2.0              pass
+make flag-proof              the flag rule on the register block, and three     pass
+                             bad inputs that fail
+make mutant-window,          top 109 and top 97 proved equal under the          pass
+mutant-bridge                interface's rules, and their bad inputs fail
+make bench-faults            the testbench's checks fail on their bad copies    pass
+make checks                  scan shift through all 11 chains, four-state       pass
+                             reset on the RTL and the final netlists, SLVT
+make latency-netlist,        7 cycles from every bank to every partition, RTL   pass
+each grade                   and final netlists
+make clock-reports,          every SRAM clock lead within its window            pass
+each grade
+make flat-timing,            flat timing with the four partitions, every        pass
+each grade                   driven net annotated
+make partition-budgets,      every partition budget in all four placements,     pass
+each grade                   and its bad inputs fail
+ir_split.py, each grade      drop of both levels within 3% per rail             pass
+check_floorplan.tcl          utilization, channels, pin sides, layers, scan     pass
+make check-overflow          no global-route overflow at either level           pass
+make check-spares            spares of both levels against the plan, and its    pass
+                             bad inputs fail
+make views                   both LEF abstracts against their DEFs              pass
+make liberty-check           both levels' Liberty views against flat timing     pass
+                             within 10 ps
+===========================  =================================================  ========
+
+The records that these checks wrote (the clock reports, the latency tables
+and the flat-timing summaries of both grades) name commit ``7c88403`` and
+were published with make records.
+
+Closed and open
+---------------
+
+Closed in this release: the top's global-route overflow (0 at the first
+route and after repair), the ingress hold at FF in sign-off's count (at
+least +8 ps, from +2.2 ps), and with them every item of release 3.0's
+pending list. Open, as listed in the README: the thin margins of the 870 ps
+grade (flat ingress setup +2.6 ps, sign-off's worst top hold +3.6 ps on a
+top internal path), the flow's own timing of the top on the layout tool's
+extraction, which reads the ingress short of setup where sign-off and flat
+timing pass it, the traced edge of the egress band at its capacity, and
+the items of 3.0 that did not concern these (mutant survivors, equivalence
+by random simulation, the spare distance measure, the trial fix not
+rebuilt, the lock check in a clean clone).
+
 Release 3.0
 ===========
 

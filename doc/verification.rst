@@ -1032,6 +1032,14 @@ ingress window script (``make ingress-window``) measures the setup and
 hold window of each ``rin_*`` input, flat, for the run records; it judges
 nothing.
 
+Revision 3.1 is checked by the same scripts. ``make check-overflow`` holds
+the top's global route to no overflow at the first route and after its
+repair, and passes on the 3.1 layout. ``make ingress-ports`` times every
+endpoint that a functional input reaches, at SS and FF, on OpenROAD's
+extraction of the final top, as sign-off's parasitics are, for the run
+records; it judges nothing, and its table script (``port_table.py``) fails
+on an unreadable line, as it did on a three-field line.
+
 The benches of the scan shift, four-state reset and pass-buffer latency
 simulations print their verdict and end in ``$fatal`` on a failure, so that
 the simulator exits with a nonzero status there too.

@@ -74,3 +74,9 @@ ing-g,bif_top,signoff,f029df1,,87.1,0,3.6,0,0,18301,3054.2,13.3,5.8,019-egress-b
 ing-g,bif_top_1150,signoff,f029df1,,16.1,0,3.6,0,0,18301,3054.2,13.3,5.8,019-egress-band-and-ingress-hold
 ing-h,bif_top ingress 870 ps,ECO with scan exit cells,f029df1,6a12b0c,15.0,,8.3,0,,18309,3054.7,,5.8,019-egress-band-and-ingress-hold
 ing-h,flat,flat timing 870 ps ingress,f029df1,6a12b0c,2.6,,,,,,,,,019-egress-band-and-ingress-hold
+rel-6,beam_group,signoff,f029df1,7c88403,90.3,0,5.7,0,0,19101,3118.9,60.1,3.8,release
+rel-6,beam_group_1150,signoff,f029df1,7c88403,19.3,0,5.7,0,0,19101,3118.9,60.1,3.8,release
+rel-6,bif_top,signoff,f029df1,7c88403,87.1,0,3.6,0,0,18309,3054.7,13.3,5.8,release
+rel-6,bif_top_1150,signoff,f029df1,7c88403,16.1,0,3.6,0,0,18309,3054.7,13.3,5.8,release
+rel-6,flat,flat timing 941 ps,f029df1,7c88403,73.6,0,5.0,,,,,,,release
+rel-6,flat,flat timing 870 ps,f029df1,7c88403,2.6,0,5.0,,,,,,,release

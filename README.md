@@ -12,7 +12,7 @@ code reached 1023 on a strobe. It is built in ASAP7 at 941 ps (1.0625 GHz)
 as one top level, `bif_top`, with four placed copies of the hardened
 partition `beam_group`, and 40 SRAM macros.
 
-Revision 3.0 adds a 1.15 GHz speed grade to the same design. One layout,
+Revision 3.0 added a 1.15 GHz speed grade to the same design. One layout,
 closed with `clk` at 870 ps, is signed off twice: at the specification's
 941 ps under `beam_group` and `bif_top`, and at 870 ps under
 `beam_group_1150` and `bif_top_1150` with the grade's limits. Function,
@@ -20,11 +20,15 @@ codes per cycle, latency in cycles, floorplans, pins, grids, spare cells,
 modes and clock names are those of release 2.0, and so is the RTL, file by
 file. The external port budgets stay absolute, so the grade leaves 71 ps
 less inside the block at each interface (budgets of both grades in
-Lacewing-BIF design specification, Speed grades).
+Lacewing-BIF design specification, Speed grades). Revision 3.1 closes the
+top's one-track global-route overflow of 3.0 at its cause, the egress
+registers that placement had left away from their pins, and raises the
+ingress hold at FF as sign-off counts it from +2.2 ps to at least +8 ps
+(run 019); the partition's layout is that of 3.0.
 
-![bif_top routed, revision 3.0](doc/images/bif_top_final.png)
+![bif_top routed, revision 3.1](doc/images/bif_top_final.png)
 
-*bif_top routed (revision 3.0, run 018): the four partitions at the
+*bif_top routed (revision 3.1, run 019): the four partitions at the
 corners, the eight pass-buffer banks in the center column around the
 splitter and crossbar, the ingress band on the west edge and the egress
 band on the east edge.*
@@ -34,42 +38,51 @@ band on the east edge.*
 *The spare groups of the top of revision 2.0 in red (run 016): two at the
 register block, one at the APB bridge on `pclk`, one at the sequencer, three
 at the splitter and crossbar, two in each band, one at the facet gain table
-and one in each bank pin channel. Revision 3.0 places them by the same plan.*
+and one in each bank pin channel. Revisions 3.0 and 3.1 place them by the
+same plan.*
 
-Version 3.0, commit `625414d`. **All four sign-off configurations pass,
-and the design is not signed off**, because one project check fails. The
-release run, one `make signoff` from a clean clone of commit `625414d`
-(141 minutes), gave SIGNOFF PASS at `beam_group`, `beam_group_1150`,
-`bif_top` and `bif_top_1150` on one build, and every project check passed
-in both grades but `make check-overflow`: the top's global route ends one
-track over the router's reserve on one gcell edge, which stands in
-signoff/pending with three attempts. `signoff run --release` gives SIGNOFF
-PASS at all four configurations on the working build, whose DEFs and netlists equal
-the release run's. The figures below come from the release run unless
-another is named, and the release record is
+![Egress band of the top in 2.0, 3.0 and 3.1](doc/images/bif_top_egress_band.png)
+
+*Vertical routes over each gcell edge of the egress band (x 300 to 352 um,
+y 80 to 150 um) at the top's first global route, as a share of the 27
+tracks of the edge that overflowed in 3.0, for 2.0, 3.0 and 3.1 from left
+to right (run 019). In 3.0 the root trunks of two egress code gates ran
+down the band's west column to the channel mouth; in 3.1 every code
+register and gate stays in the band.*
+
+Version 3.1, commit `7c88403`. **The design is signed off in both
+grades.** The release run, one `make signoff` from a clean clone of commit
+`7c88403` (142 minutes), gave SIGNOFF PASS at `beam_group`,
+`beam_group_1150`, `bif_top` and `bif_top_1150` on one build and passed
+every project check of both grades, `make check-overflow` included, and
+ended with `make signoff: every step of revision 3.1 passed`.
+signoff/pending is empty. `signoff run --release` gives SIGNOFF PASS at `beam_group`, `beam_group_1150` and `bif_top` on the working build, whose DEFs and netlists equal the release run's; the run of `bif_top_1150` is recorded in [doc/release.rst](doc/release.rst). The figures below come from the
+release run unless another is named, and the release record is
 [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
 The targets of both grades are listed below against the figures of the
-release run unless another run is named. The two grades share one layout,
-so size, spares, SLVT share and the Liberty views are the same in both.
+release run unless another run is named, beside those of release 3.0 (941
+ps / 870 ps). The two grades share one layout, so size, spares, SLVT share
+and the Liberty views are the same in both.
 
-| Target | Specification | Revision 3.0, 941 ps | Revision 3.0, 870 ps grade | Revision 2.0, 941 ps | Run |
+| Target | Specification | Revision 3.1, 941 ps | Revision 3.1, 870 ps grade | Revision 3.0, 941 / 870 ps | Run |
 |---|---|---|---|---|---|
-| Setup at SS, 5% OCV | no negative slack | partition +90.3 ps, top +107.6 ps, flat +85.7 ps | partition +19.3 ps, top +36.6 ps, flat +14.7 ps | +66.6, +49.3, +37.7 ps | release run |
-| Hold at SS and FF | no negative slack | partition +5.7 ps, top +2.2 ps, flat +5.8 ps | partition +5.7 ps, top +2.2 ps, flat +5.8 ps | +6.2, +4.4, +5.6 ps | release run |
-| Power (workload, TT) | | partition 52.0 mW, top with partitions 279.0 mW | partition 54.1 mW, top 289.6 mW | 52.0, 278.9 mW | release run |
-| Static IR drop | within 3% per rail: top 2.5%, partition 0.5% | partition 0.19% (VDD) and 0.21% (VSS), top 1.83% and 2.06%, summed 2.02% and 2.26% | partition 0.20% and 0.22%, top 1.91% and 2.14%, summed 2.11% and 2.36% | partition 0.40% and 0.18%, top 1.81% and 2.06% | release run |
-| SLVT share | at most 32% of cells at each level | partition 3.8%, top 6.0% | the same layout | 2.3%, 5.0% | release run |
-| Partition utilization | 54% at RTL freeze, 57% at most at placement | 56.0% placed | the same layout | 55.7% | run 018 |
+| Setup at SS, 5% OCV | no negative slack | partition +90.3 ps, top +87.1 ps, flat +73.6 ps | partition +19.3 ps, top +16.1 ps, flat +2.6 ps | partition +90.3 / +19.3, top +107.6 / +36.6, flat +85.7 / +14.7 ps | release run |
+| Hold at SS and FF | no negative slack | partition +5.7 ps, top +3.6 ps, flat +5.0 ps | partition +5.7 ps, top +3.6 ps, flat +5.0 ps | partition +5.7, top +2.2, flat +5.8 ps | release run |
+| Ingress (`rin_*`) at 870 ps, as sign-off counts it | no negative slack | | setup +16.1 ps, hold at FF at least +8 ps (port sessions on sign-off's extraction: +15.0 and +8.3 ps); flat setup +2.6 ps | setup +36.6 ps, hold +2.2 ps; flat setup +17.8 ps | release run, run 019 |
+| Power (workload, TT) | | partition 52.0 mW, top with partitions 279.3 mW | partition 54.1 mW, top 289.9 mW | 52.0 / 54.1, 279.0 / 289.6 mW | release run |
+| Static IR drop | within 3% per rail: top 2.5%, partition 0.5% | partition 0.19% (VDD) and 0.21% (VSS), top 1.79% and 2.06%, summed 1.98% and 2.26% | partition 0.20% and 0.22%, top 1.86% and 2.14%, summed 2.05% and 2.36% | top 1.83% and 2.06% / 1.91% and 2.14% | release run |
+| SLVT share | at most 32% of cells at each level | partition 3.8%, top 5.8% | the same layout | 3.8%, 6.0% | release run |
+| Partition utilization | 54% at RTL freeze, 57% at most at placement | 56.0% placed | the same layout | 56.0% | run 018 (partition unchanged) |
 | Plain channels between partitions | at most 12 um | 11.868 um | the same layout | 11.868 um | release run |
 | Pass-buffer latency, every bank to every partition | at most 7 cycles | 7 cycles for all 32 pairs, RTL and final netlists | 7 cycles at 870 ps | 7 cycles | release run, [doc/latency.rst](doc/latency.rst), [doc/latency_1150.rst](doc/latency_1150.rst) |
-| One set of partition port budgets in all four placements, flat timing | holds | every budget holds; every class positive in func and shift at SS and FF, every driven net annotated | every budget holds (worst top margin 0.5 ps, scan output hold in shift); flat as at 941 ps | flat only | release run |
+| One set of partition port budgets in all four placements, flat timing | holds | every budget holds; every class positive in func and shift at SS and FF, every driven net annotated | every budget holds (worst top margin 4.2 ps); flat as at 941 ps | every budget holds (worst top margin 0.5 ps) | release run |
 | Throughput | 32 codes a cycle | 32.00 (`bench_codes_per_cycle`) | 32.00, 8% more codes a second | 32.00 | release run |
-| Size | about 116,000 placed cells (planned 16,000 a partition and 16,000 at the top since the first synthesis) | 94,784 placed cells: partition 19,101 x 4, top 18,380, with 1,456 spares | the same layout | 92,937 | release run |
-| Global route before detailed routing | no overflow | partition 0, top 1 track on one edge (open) | the same layout | 0 | release run |
-| Liberty views against flat timing | within 10 ps | partition within 0.97 ps, top within 1.10 ps at SS, FF and TT | the same views | 0.94 and 1.25 ps | release run |
+| Size | about 116,000 placed cells (planned 16,000 a partition and 16,000 at the top since the first synthesis) | 94,713 placed cells: partition 19,101 x 4, top 18,309, with 1,456 spares | the same layout | 94,784 | release run |
+| Global route before detailed routing | no overflow | partition 0, top 0 first and 0 after repair | the same layout | top 1 track on one edge | release run |
+| Liberty views against flat timing | within 10 ps | partition within 0.97 ps, top within 1.19 ps at SS, FF and TT | the same views | 0.97 and 1.10 ps | release run |
 | Spare groups | partition 24, each logic cell within about 25 um; top 16, each unit within about 40 um | as planned, `make check-spares` passes | the same layout | as planned | release run |
 
 Figures that rest on the kit's fakeram SRAM views (SRAM paths, macro power,
@@ -101,16 +114,18 @@ are goals in the locked limits:
 
 ## Earlier releases
 
-Release 2.0 is commit `2ed315f`, release 1.2 commit `49a2193` and release
-1.1 commit `4889b46`; their records are in [doc/release.rst](doc/release.rst).
-Each builds from its own commit: clone the repository, check out the
-commit, make `build` a folder or a link to one, and run `make signoff`. At
-`2ed315f` that builds and signs off revision 2.0 at 941 ps (71 minutes in
-its release run). At `49a2193` it builds
-and signs off release 1.1 and then the ECO of revision 1.2 on its top (82
-minutes in its release run), and `make signoff-1.1` builds release 1.1
-alone; at `4889b46` it builds release 1.1. Neither needs anything from
-later commits.
+Release 3.0 is commit `625414d`, release 2.0 commit `2ed315f`, release 1.2
+commit `49a2193` and release 1.1 commit `4889b46`; their records are in
+[doc/release.rst](doc/release.rst). Each builds from its own commit: clone
+the repository, check out the commit, make `build` a folder or a link to
+one, and run `make signoff`. At `625414d` that builds revision 3.0 and
+signs it off in both grades (141 minutes in its release run), and ends with
+`make signoff failed: overflow`, 3.0's open item. At `2ed315f` it builds
+and signs off revision 2.0 at 941 ps (71 minutes in its release run). At
+`49a2193` it builds and signs off release 1.1 and then the ECO of revision
+1.2 on its top (82 minutes in its release run), and `make signoff-1.1`
+builds release 1.1 alone; at `4889b46` it builds release 1.1. None needs
+anything from later commits.
 
 ## What is closed and what is open
 
@@ -129,44 +144,52 @@ Closed:
   buffers kept off the dead ends of the partition's channel rails, routing,
   the ECO stage, GDS and the hand-off views with the constraints of both
   grades;
-- the ingress at 870 ps: hold cells trimmed bit by bit against each bit's
-  hold at FF, with the window of every `rin_*` bit before and after (runs
-  017 and 018);
+- the top's global route: no overflow at the first route or after repair,
+  with the egress registers placed at their pins so that the egress code
+  gates' trunks stay in the egress band (run 019);
+- the ingress at 870 ps: the ECO stage times the ports and its round on
+  OpenROAD's extraction, as sign-off does, and steps each bit's path up a
+  ladder of buffers and hold cells, so that sign-off's ingress hold at FF
+  is at least +8 ps while its setup keeps +16.1 ps and flat timing's
+  +2.6 ps, with every bit's figures before and after (runs 017 to 019);
 - sign-off of `beam_group`, `bif_top`, `beam_group_1150` and
   `bif_top_1150` on one layout (SIGNOFF PASS at all four);
 - the project's own checks in both grades: flat timing with every driven
   net annotated, the partition port budgets in all four placements, the
   pass-buffer latency on the RTL and final netlists, the SRAM clock leads,
   the IR split at each grade's power; and on the one layout: scan shift,
-  four-state reset, SLVT share, floorplan rules, LEF abstracts, Liberty
-  views against flat timing and the spare check;
+  four-state reset, SLVT share, floorplan rules, global-route overflow,
+  LEF abstracts, Liberty views against flat timing and the spare check;
 - the partition's VDD drop, traced to clock buffers on rail dead ends
   (run 017) and brought from 0.476% to 0.197% at 870 ps (run 018).
 
 Open:
-- The top's global route ends one track over the router's reserved
-  capacity on one gcell edge of the egress band (28 routes against 27,
-  among them the clock roots of the two egress code gates), before and
-  after its repair, so `make check-overflow` fails; the router counts free
-  tracks there, and detailed routing and DRC are clean. Three attempts
-  (a reserve of 0.24 on every layer, routing again from the congested
-  route, a reserve of 0.20 on M3) each left one track (run 018); the item
-  stands in signoff/pending with that figure.
-- The thinnest margins of the 870 ps grade: the top's hold at FF on the
-  ingress is +2.2 ps in sign-off, where the ECO's own session counted 10 ps
-  (the two timers pick different reference registers for the port
-  budgets, about 8 ps apart); the partition's scan outputs leave 0.5 ps to
-  the top in shift and its data inputs 1.0 ps of hold budget in func.
+- Thin margins of the 870 ps grade: flat timing's ingress setup is
+  +2.6 ps, since flat timing counts the port budgets from the mean of every
+  register on the layout tool's extraction, 14 to 15 ps under sign-off's
+  count, and each ps of ingress hold at FF cost about 2.2 ps of setup at
+  SS; the top's worst hold in sign-off is +3.6 ps on a top internal path;
+  the partition's func data outputs leave 4.2 ps of hold budget.
+- The flow's own timing of the top after the ECO stage, on the layout
+  tool's extraction, reads the ingress 18.5 ps short of setup at 870 ps
+  where sign-off and flat timing pass it; only the top's ECO stage and its
+  port sessions read OpenROAD's extraction. The partition's flow, its views
+  and flat timing keep the layout tool's, which gave the 3.0 top 12% more
+  capacitance than sign-off's.
+- The traced gcell edge of the egress band is at its capacity (27 routes
+  against 27 tracks, as in 2.0), and the router's tightest area is at 94%
+  of what detailed routing can fill.
 - The sign-off command counts the survivors of 1.1 in its own draw, within
   its bars, and top 10 in runs where its proof does not end; top 97 and 109
-  are equal only under the interface's rules. Its RTL equivalence left 125
-  to 231 of the partition's 15,256 compare points to random simulation.
+  are equal only under the interface's rules. Its RTL equivalence left some
+  of the partition's 15,256 compare points to random simulation (125 to
+  231 in 3.0).
 - The proof of top 97 showed, without the interface's rules, that a
   register-port reset of one or two `pclk` cycles with `clk` barely faster
   than `pclk` lets the next access return the previous read data. The
   minimum reset of 40 ns rules it out; the RTL was not changed.
 - The spare distance at the top is measured at each unit's centre, and the
-  trial fix of run 016 was not built again on the 3.0 layout.
+  trial fix of run 016 was not built again on the 3.0 or 3.1 layout.
 - The ingress window and flat timing run in the plain timer, where the
   budgets' reference register may be an SRAM clock pin; sign-off leaves
   macros out. The window figures of the top's own view were not used.
@@ -195,7 +218,8 @@ configuration; it is not part of the release. Other targets: `make
 final-beam_group`, `make final-bif_top`, `make checks`, `make
 check-spares`, `make flat-timing`, `make liberty-check`, `make
 latency-netlist`, `make clock-reports`, `make pictures`, `make flag-proof`,
-`make bench-faults`, `make partition-budgets`, `make ingress-window`. The
+`make bench-faults`, `make partition-budgets`, `make ingress-window`, `make
+ingress-ports`. The
 checks write their generated records (latency tables, clock reports,
 flat-timing summaries, one of each a grade) under `build/records`, and
 `make records` copies them into `doc/` and `runs/`, refusing any that names
@@ -210,7 +234,8 @@ the pinned thread count give the same layout (run 011). Build results go to
 The project needs the installed `signoff` command, which is its sign-off;
 the team's synthesis, layout, simulation and equivalence tools, whose
 versions and steps are in [tools/README.rst](tools/README.rst); OpenROAD
-and its timer for pictures, checks and flat timing; Verilator, which the
+and its timer for pictures, checks, flat timing and the extraction that
+the top's ECO stage times its ports on; Verilator, which the
 sign-off command runs the benches in; Yosys with ABC and Z3 for the flag and
 mutant proofs; KLayout for the GDS merge; and Python 3 with pytest. The
 process kit is ASAP7 with its fakeram SRAM views.
@@ -224,7 +249,7 @@ process kit is ASAP7 with its fakeram SRAM views.
 | `model/` | reference model and its tests |
 | `constraints/` | SDC by level, mode and speed grade |
 | `flow/` | floorplan, grid, scan, spare cells, placement, clock tree, routing, ECO, final and view stages by level, and the trial fix (`flow/bif_top_trial`) |
-| `scripts/` | floorplan, scan, SLVT, spare, latency, flat timing, partition budget, ingress window, Liberty, LEF, clock and IR checks, GDS merge, pictures |
+| `scripts/` | floorplan, scan, SLVT, spare, latency, flat timing, partition budget, ingress window and port, Liberty, LEF, clock and IR checks, extraction as sign-off's, global-route edge trace, GDS merge, pictures |
 | `tests/` | scan, reset and latency benches, the mutant survivor pairs and proofs, the full-scale flag proof, the partition budget check, the testbench's and the spare check's bad inputs |
 | `trial/` | the trial fix: RTL patch and make rules |
 | `signoff/` | sign-off configurations, locked limits, feed points, pending items |
