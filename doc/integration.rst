@@ -361,9 +361,9 @@ in ps, beside those of revision 3.0.
 ==============================  ==========  ==========  ==========  ==========
 Figure                          3.1, 941    3.1, 870    3.0, 941    3.0, 870
 ==============================  ==========  ==========  ==========  ==========
-setup at SS, all paths          +73.6   +2.6   +85.7       +14.7
-setup at SS, ingress            +73.6   +2.6   +88.8       +17.8
-hold at FF, all paths           +5.0   +5.0   +5.8        +5.8
+setup at SS, all paths          +73.6       +2.6        +85.7       +14.7
+setup at SS, ingress            +73.6       +2.6        +88.8       +17.8
+hold at FF, all paths           +5.0        +5.0        +5.8        +5.8
 ==============================  ==========  ==========  ==========  ==========
 
 In 3.1 the worst setup path at 870 ps is an ingress input: the top's ECO

@@ -63,17 +63,17 @@ The figures of the release run are listed below beside those of release
 =================================  ================  ================  ================  ================
 Figure                             3.0, 941 ps       3.0, 870 ps       3.1, 941 ps       3.1, 870 ps
 =================================  ================  ================  ================  ================
-partition setup, hold (ps)         +90.3, +5.7       +19.3, +5.7       +90.3, +5.7        +19.3, +5.7
-top setup, hold (ps)               +107.6, +2.2      +36.6, +2.2       +87.1, +3.6        +16.1, +3.6
-flat setup, hold (ps)              +85.7, +5.8       +14.7, +5.8       +73.6, +5.0        +2.6, +5.0
+partition setup, hold (ps)         +90.3, +5.7       +19.3, +5.7       +90.3, +5.7       +19.3, +5.7
+top setup, hold (ps)               +107.6, +2.2      +36.6, +2.2       +87.1, +3.6       +16.1, +3.6
+flat setup, hold (ps)              +85.7, +5.8       +14.7, +5.8       +73.6, +5.0       +2.6, +5.0
 ingress setup, hold at FF (ps)     --                +36.6, +2.2       --                +16.1, +8.3
 top global route overflow          1, 1              the same          0, 0              the same
-partition power (mW)               52.0              54.1              52.0         54.1
-top power with partitions (mW)     279.0             289.6             279.3         289.9
-partition IR drop, VDD, VSS        0.19%, 0.21%      0.20%, 0.22%      0.19%, 0.21%        0.20%, 0.22%
-top IR drop, VDD, VSS              1.83%, 2.06%      1.91%, 2.14%      1.79%, 2.06%        1.86%, 2.14%
-summed IR drop, VDD, VSS           2.02%, 2.26%      2.11%, 2.36%      1.98%, 2.26%        2.05%, 2.36%
-placed cells, partition, top       19,101, 18,380    the same          19,101, 18,309       the same
+partition power (mW)               52.0              54.1              52.0              54.1
+top power with partitions (mW)     279.0             289.6             279.3             289.9
+partition IR drop, VDD, VSS        0.19%, 0.21%      0.20%, 0.22%      0.19%, 0.21%      0.20%, 0.22%
+top IR drop, VDD, VSS              1.83%, 2.06%      1.91%, 2.14%      1.79%, 2.06%      1.86%, 2.14%
+summed IR drop, VDD, VSS           2.02%, 2.26%      2.11%, 2.36%      1.98%, 2.26%      2.05%, 2.36%
+placed cells, partition, top       19,101, 18,380    the same          19,101, 18,309    the same
 SLVT share, partition, top         3.8%, 6.0%        the same          3.8%, 5.8%        the same
 utilization at placement           56.0%             the same          56.0%             the same
 =================================  ================  ================  ================  ================

@@ -1,6 +1,6 @@
-=========================================================
+===========================================================
 Run 019: revision 3.1, the egress band and the ingress hold
-=========================================================
+===========================================================
 
 Revision 3.1 closes the top's one-track global-route overflow of release
 3.0 at its cause, and raises the ingress hold at FF as sign-off counts it.
@@ -166,16 +166,16 @@ Both top configurations were signed off in full on the working build of
 try g, with the partition's runs of 3.0 on its unchanged GDS. Every check
 passed but ``record``, whose recorded setup was 3.0's:
 
-==============================  ================  ================  ==================
-Figure                          3.1 try g,        3.1 try g,        3.0 release run,
-                                941 ps            870 ps            941 / 870 ps
-==============================  ================  ================  ==================
-setup, hold (ps)                +87.1, +3.6       +16.1, +3.6       +107.6 / +36.6, +2.2
-power with partitions (mW)      279.3             289.9             279.0 / 289.6
-top IR drop, VDD, VSS           1.79%, 2.06%      1.86%, 2.14%      1.83%, 2.06% / 1.91%, 2.14%
-placed cells, cell area         18,301, 3,054.2 um2                 18,380, 3,015.9 um2
-SLVT share                      5.8%                                6.0%
-==============================  ================  ================  ==================
+==========================  =================  =================  =============================
+Figure                      3.1 try g, 941 ps  3.1 try g, 870 ps  3.0 release run, 941 / 870 ps
+==========================  =================  =================  =============================
+setup, hold (ps)            +87.1, +3.6        +16.1, +3.6        +107.6 / +36.6, +2.2
+power with partitions (mW)  279.3              289.9              279.0 / 289.6
+top IR drop, VDD, VSS       1.79%, 2.06%       1.86%, 2.14%       1.83%, 2.06% / 1.91%, 2.14%
+placed cells                18,301             the same           18,380
+cell area (um2)             3,054.2            the same           3,015.9
+SLVT share                  5.8%               the same           6.0%
+==========================  =================  =================  =============================
 
 The project checks on that build passed (latency, clock reports, flat
 timing with +0.7 ps at 870 ps, IR split, scan, reset, SLVT, floorplan,
