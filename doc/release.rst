@@ -34,7 +34,7 @@ Run                                               Configuration    Verdict
 ``signoff run signoff/bif_top_1150.toml``         bif_top_1150     SIGNOFF PASS, 29 checks passed
 ================================================  ===============  ======================================
 
-``signoff run --release`` ran on the working build of run 019, whose DEFs and netlists equal the release run's, after the release run: SIGNOFF PASS at ``beam_group`` (29 checks, the lock included), ``beam_group_1150`` (29) and ``bif_top`` (30); ``bif_top_1150`` followed (below). The lock check is not applicable in a clean clone,
+``signoff run --release`` ran on the working build of run 019, whose DEFs and netlists equal the release run's, after the release run: SIGNOFF PASS at ``beam_group`` (29 checks, the lock included), ``beam_group_1150`` (29) and ``bif_top`` (30), and at ``bif_top_1150`` (30). The lock check is not applicable in a clean clone,
 which holds no copy of the locked limits.
 
 Change
