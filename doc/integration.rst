@@ -174,23 +174,24 @@ both levels, is given in section Flat timing below.
 Resets
 ======
 
-The two resets are listed below. Each is active low and asynchronous at its
-pin, and is synchronized inside the block by two flops in its clock domain.
+The two resets are listed below, with their timing in rising edges of the
+domain's clock. Each is active low and asynchronous at its pin, and is
+synchronized inside the block by two flops in its clock domain.
 
-===========  ===========  =========================  ==================  =======
-Pin          Domain       Takes effect               Ends                Minimum
-===========  ===========  =========================  ==================  =======
-``rst_n``    ``clk``      2 cycles after it falls    2 cycles after it   40 ns
-                                                     rises
-``presetn``  ``pclk``     2 cycles after it falls    2 cycles after it   40 ns
-                                                     rises
-===========  ===========  =========================  ==================  =======
+===========  ========  ==============================  ==============================  =======
+Pin          Domain    Outputs in reset state from     First input taken at            Minimum
+===========  ========  ==============================  ==============================  =======
+``rst_n``    ``clk``   third edge after the pin falls  third edge after the pin rises  40 ns
+``presetn``  ``pclk``  third edge after the pin falls  third edge after the pin rises  40 ns
+===========  ========  ==============================  ==============================  =======
 
-A longer reset is always allowed, and the resets can be applied alone or
-together. The clocks must run during a reset. A core reset clears ``ENABLE``,
-so the rasterizer and polygon controller must restart at a sweep boundary
-before software sets it again. The full effect of each reset is given in
-Lacewing-BIF interface and register map, Resets.
+A pin change close to an edge can add one edge to either figure, as a
+synchronizer may. A longer reset is always allowed, and the resets can be
+applied alone or together. The clocks must run during a reset. ``pclk`` may
+stop while no access is in progress and neither reset is applied. A core
+reset clears ``ENABLE``, so the rasterizer and polygon controller must restart
+at a sweep boundary before software sets it again. The full effect of each
+reset is given in Lacewing-BIF interface and register map, Resets.
 
 Operation at the ports
 ======================

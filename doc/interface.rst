@@ -58,16 +58,20 @@ phase of a sweep that is not a flush sweep, and only while the sweep still
 needs columns. It does not depend on ``rin_valid`` in the same cycle. A cycle
 in which ``rin_ready`` is high and ``rin_valid`` is low is an underrun. It is
 counted, and the stream pauses with no effect on the output other than a gap
-in the strobes.
+in the strobes. While the sweep still needs columns, ``rin_ready`` falls only
+after an underrun in the cycle that could have transferred the last column of
+the active phase, and is then low for one cycle, because the sequencer counts
+each ready cycle as a possible beat.
 
 Modulator codes
 ---------------
 
 Every beat of a sweep, active or tail, produces exactly one cycle with
-``mod_strobe`` high, a fixed number of cycles after the beat. Strobes come in
-beat order. While ``mod_strobe`` is low, ``mod_code`` holds the codes of the
-last strobe. ``mod_code`` is undefined until the first strobe after a core
-reset.
+``mod_strobe`` high, and strobes come in beat order. The strobe of a beat from
+the rasterizer is high at the 17th rising edge of ``clk`` after the edge that
+transferred the beat. While ``mod_strobe`` is low, ``mod_code`` holds the
+codes of the last strobe. ``mod_code`` is undefined until the first strobe
+after a core reset.
 
 Polygon controller
 ------------------
@@ -86,24 +90,37 @@ reset, whether or not ``apb_penable`` is already high, and ends in the cycle
 in which ``apb_pready`` is high. ``apb_pready`` and ``apb_pslverr`` are
 raised only in an access phase (``apb_psel`` and ``apb_penable`` high), and
 for one cycle, so the next transfer may follow with ``apb_psel`` held high
-and its setup phase in the next cycle. A typical access takes six to eight
-``pclk`` cycles, because it crosses into the core clock and back. Read data
-is valid while ``apb_pready`` is high. Unmapped addresses read zero and
-ignore writes without an error. ``apb_pslverr`` is high with ``apb_pready``
-only when the core was in reset at any time during the access, as the
-register port sees it. The register port takes the core's reset state
-through a two-stage synchronizer on ``pclk``, so an access that starts within
-three ``pclk`` cycles after the core reset ends can also fail. A failed
-access has no effect, and its read data is zero.
+and its setup phase in the next cycle. With ``clk`` at its rated period, an
+access takes at most eight ``pclk`` cycles, its setup phase included, unless a
+reset falls within it. Read data is valid while ``apb_pready`` is high.
+Unmapped addresses read zero and ignore writes without an error.
+``apb_pslverr`` is high with ``apb_pready`` only when the core was in reset at
+any time during the access, as the register port sees it. The register port
+takes the core's reset state through a two-stage synchronizer on ``pclk``, so
+an access that starts within three ``pclk`` cycles after the core reset ends
+can also fail. A failed access has no effect, and its read data is zero.
+
+In the two cycles before a register-port reset takes effect the port may still
+complete an access, also one that the master dropped at the pin, so
+``apb_pready`` can then be high while ``apb_psel`` is low.
 
 Resets
 ======
 
 ``rst_n`` and ``presetn`` are asynchronous inputs, each taken through a
-two-stage synchronizer in its own clock domain. A reset takes effect two
-cycles of its clock after its pin falls, and ends two cycles after the pin
-rises. The minimum length of each reset is 40 ns. A longer one is always
-allowed.
+two-stage synchronizer in its own clock domain. Their timing is listed below
+in rising edges of the reset's own clock.
+
+=============  ========  ==============================  ==============================  =======
+Pin            Clock     Outputs in reset state from     First input taken at            Minimum
+=============  ========  ==============================  ==============================  =======
+``rst_n``      ``clk``   third edge after the pin falls  third edge after the pin rises  40 ns
+``presetn``    ``pclk``  third edge after the pin falls  third edge after the pin rises  40 ns
+=============  ========  ==============================  ==============================  =======
+
+The first input taken is, for example, a ``pc_start`` or the setup phase of
+an access. A pin change close to an edge can add one edge to either figure, as
+a synchronizer may. A longer reset is always allowed.
 
 The effect of each reset alone is as follows.
 
@@ -128,9 +145,9 @@ port       ``apb_pready`` and ``apb_pslverr`` are low, and no access is
 
 No port accepts a transfer while the logic behind it is in reset. An access
 that is held on the APB during a register-port reset starts once the reset
-ends. After either reset each side of the APB crossing waits until the other
-side's handshake signal is idle before it acts on it, so an access is never
-lost or done twice.
+ends. An access held through a register-port reset that the core had already
+begun is therefore done again, so a held ``CTRL`` write can commit twice and
+leave ``PENDING`` at 1 after a sweep that took its set.
 
 Sweep operation
 ===============
@@ -140,10 +157,14 @@ settings, which are the fields of ``SWEEP_LEN`` and ``SWEEP_MODE`` as they
 stood at the last write of ``CTRL``. A sweep has an active phase of
 ``COLUMNS`` beats and a tail of ``TAIL`` beats. Active beats come from the
 rasterizer, except in a flush sweep, where the sequencer issues them itself
-at one a cycle with zero pixels. Tail beats are issued by the sequencer at
-one a cycle with zero pixels, and neither read nor write the pass buffer.
-``STATUS.BUSY`` is high from the accepted request until the last tail beat
-has been issued.
+at one a cycle with zero pixels. Tail beats are issued by the sequencer
+directly after the last active beat, at one a cycle with zero pixels, and
+neither read nor write the pass buffer. ``STATUS.BUSY`` is high from the
+accepted request until the last tail beat has been issued.
+
+In a normal sweep ``rin_ready`` is first high at the third rising edge of
+``clk`` after the edge that samples the accepted ``pc_start``. In a flush
+sweep the first strobe is high at the 20th rising edge after that edge.
 
 Clearing ``ENABLE`` stops the acceptance of new requests only. A running
 sweep continues to the end of its tail, so software clears ``ENABLE`` and then
@@ -268,14 +289,17 @@ Register        Bits     Field           Reset   Range         Clamp
 reads the length that the last accepted sweep compared its buffered columns
 against, so it is zero until the second sweep after a reset.
 
-``STATUS.PENDING`` is set by a write of ``CTRL`` and cleared when an accepted
-request takes the committed set. A request accepted in the same cycle as a
-``CTRL`` write takes the set committed before it, and ``PENDING`` stays set.
-The core cycle in which a ``CTRL`` write takes effect cannot be told from the
-ports, so a request near a ``CTRL`` write has two allowed outcomes. Either the
-sweep runs wholly on the older set and ``PENDING`` reads 1 after it, or it runs
-wholly on the new set and ``PENDING`` reads 0. A sweep never mixes the two.
-Without a new commit, every sweep takes the same committed set again.
+``STATUS.PENDING`` is set by a write of ``CTRL``, and cleared when an accepted
+request takes the committed set and by a core reset. A request accepted in the
+same cycle as a ``CTRL`` write takes the set committed before it, and
+``PENDING`` stays set. The core cycle in which a ``CTRL`` write takes effect
+cannot be told from the ports, so a request near a ``CTRL`` write has two
+allowed outcomes. Either the sweep runs wholly on the older set and
+``PENDING`` reads 1 after it, or it runs wholly on the new set and ``PENDING``
+reads 0. A sweep never mixes the two. A ``CTRL`` write held through a
+register-port reset can also give the new set with ``PENDING`` at 1 after the
+sweep (section Resets). Without a new commit, every sweep takes the same
+committed set again.
 
 The three counters saturate at 65,535. A write of any value clears a counter.
 Where a count and a clearing write fall in one cycle, the write wins.
@@ -325,7 +349,7 @@ j          ``BEAM_GAIN[j]``     11..0   2048    0 to 4095
 =========  ===================  ======  ======  ================  ==========
 
 Lane l exists for l below ``SEAM_LANES``. The words of other lanes, word
-19 + 4l and words 48 to 63 read zero and ignore writes.
+19 + 4l and words 48 to 255 read zero and ignore writes.
 
 Staggers and seam lanes may be written at any time. A partition takes them
 when a sweep's first beat reaches it, so a write completed before the start
@@ -335,6 +359,10 @@ facet gain table may be written at any time. The combined gains are formed
 from them when a start request is accepted, under the same rule, so a gain
 write that completes while they are formed, in the 16 cycles after the
 request is accepted, may act for that sweep or the next.
+
+At the partition's ports, a stagger or lane write whose ``cfg_write`` comes
+before the ``grp_first`` beat acts for that sweep, one after it from the next
+sweep, and one in the same cycle for either.
 
 Where requests meet
 ===================
@@ -387,7 +415,8 @@ Port               Dir   Width  Function
 ``cfg_write``      in    1      configuration write, one cycle
 ``cfg_read``       in    1      configuration read, one cycle
 ``cfg_rdata``      out   16     read data, valid two cycles after
-                                ``cfg_read`` and held until the next read
+                                ``cfg_read``, held until the next read or
+                                a reset, which clears it
 ``code_data``      out   80     eight codes, beam j on bits 10j+9..10j
 ``code_strobe``    out   1      ``code_data`` holds one beat's codes
 ``scan_en``        in    1      scan shift enable
@@ -399,5 +428,5 @@ Port               Dir   Width  Function
 same sweep, and at least 32 cycles after the previous ``fct_load``. After a
 core reset the first beat that a partition receives carries ``grp_first``,
 and its sweep's ``fct_load`` comes before it.
-``code_strobe`` follows ``grp_valid`` by a fixed number of cycles, once for
-every beat.
+``code_strobe`` is high at the eighth rising edge after the edge that samples
+``grp_valid``, once for every beat.

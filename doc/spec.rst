@@ -234,11 +234,13 @@ Resets
 
 All flops have synchronous resets, because no ASAP7 scan flop has an
 asynchronous one. ``rst_n`` and ``presetn`` are asynchronous inputs, each
-taken through a two-stage synchronizer in its own clock domain. A reset takes
-effect two cycles after its pin falls and ends two cycles after the pin
-rises. The partitions receive the synchronized core reset on their ``rst_n``
-pin and register it once more. Control state is reset, and datapath
-registers are not.
+taken through a two-stage synchronizer in its own clock domain. The outputs
+of a domain are in their reset state from the third rising edge of its clock
+after the pin falls, and the first input is taken at the third rising edge
+after the pin rises. A pin change close to an edge can add one edge to either
+figure. The partitions receive the synchronized core reset on their ``rst_n``
+pin and register it once more. Control state is reset, and datapath registers
+are not.
 
 The minimum length of each reset is 40 ns. This is four ``pclk`` cycles and 42
 core cycles, which covers the synchronizers on both sides and the APB
@@ -246,8 +248,10 @@ handshake. The effect of each reset is given in Lacewing-BIF
 interface and register map, Resets.
 
 The APB crossing is a four-phase handshake with held address and data. After
-a reset each side waits until the other side's handshake level is idle
-before it acts on it, so that an access is not lost or done twice.
+a reset each side waits until the other side's handshake level is idle before
+it acts on it. An access held through a register-port reset that the core
+had already begun is done again once the reset ends, so a held ``CTRL`` write
+can commit twice and leave ``PENDING`` at 1 after a sweep that took its set.
 
 Scan
 ----
@@ -630,7 +634,7 @@ The special cases and their outcome are listed below.
    * - Case
      - Outcome
    * - Start request during a sweep or its tail, with ``ENABLE`` clear, or
-       within 32 cycles of the last accepted one
+       fewer than 32 cycles after the last accepted one
      - ignored and counted in ``START_IGNORED``
    * - Active cycle with ``rin_ready`` high and ``rin_valid`` low
      - counted in ``UNDERRUN``, the stream pauses and the strobes show a gap
