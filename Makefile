@@ -409,6 +409,7 @@ signoff: final-beam_group views-beam_group final-bif_top signoff/bif_top.feeds.t
 	$(SUBMAKE) flag-proof flag-proof-open || failed="$$failed flag-proof"; \
 	$(SUBMAKE) mutant-window mutant-window-open mutant-bridge mutant-bridge-open || failed="$$failed mutant-proofs"; \
 	$(SUBMAKE) bench-faults || failed="$$failed bench-faults"; \
+	$(SUBMAKE) register-clocks-fault || failed="$$failed register-clocks-fault"; \
 	$(SUBMAKE) -k checks PARTITION_NETLIST=$(BG)/final.v TOP_NETLIST=$(TOP)/final.v || failed="$$failed checks"; \
 	$(SUBMAKE) grade-checks || failed="$$failed grade-checks"; \
 	$(SUBMAKE) grade-checks CHECK_GRADE=_1150 || failed="$$failed grade-checks_1150"; \
@@ -456,6 +457,7 @@ grade-checks:
 	    FLAT_SUMMARY=build/records/flat_timing$(CHECK_GRADE).rst || failed="$$failed flat-timing"; \
 	$(SUBMAKE) partition-budgets partition-budgets-open BUDGET_GRADE=$(CHECK_GRADE) || failed="$$failed partition-budgets"; \
 	$(SUBMAKE) ir-split IR_GRADE=$(CHECK_GRADE) || failed="$$failed ir-split"; \
+	$(SUBMAKE) check-register-clocks REGISTER_GRADE=$(CHECK_GRADE) || failed="$$failed register-clocks"; \
 	if [ -n "$$failed" ]; then echo "grade$(CHECK_GRADE) checks failed:$$failed"; exit 1; fi; \
 	echo "grade$(CHECK_GRADE) checks passed"
 
