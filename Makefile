@@ -399,7 +399,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 
 signoff: final-beam_group views-beam_group final-bif_top signoff/bif_top.feeds.toml
-	@echo "revision 3.1: sign-off of beam_group and bif_top at 941 and 870 ps"; \
+	@echo "revision 3.2: sign-off of beam_group and bif_top at 941 and 870 ps"; \
 	failed=""; \
 	signoff run signoff/beam_group.toml -j $(SIGNOFF_JOBS) || failed="$$failed beam_group"; \
 	signoff run signoff/beam_group_1150.toml -j $(SIGNOFF_JOBS) || failed="$$failed beam_group_1150"; \
@@ -419,7 +419,7 @@ signoff: final-beam_group views-beam_group final-bif_top signoff/bif_top.feeds.t
 	$(SUBMAKE) views || failed="$$failed views"; \
 	$(SUBMAKE) liberty-check || failed="$$failed liberty-check"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step of revision 3.1 passed"
+	echo "make signoff: every step of revision 3.2 passed"
 
 # ============================================================================
 # RTL of release 2.0

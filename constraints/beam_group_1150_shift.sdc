@@ -29,8 +29,16 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # ============================================================================
 
 # Shift mode holds scan_en high, so flops take their scan input and every
-# clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# clock gate is open. The case value goes on the scan flops' enables, not
+# on the port, because the timer passes no rising edge through a clock
+# gate whose test enable is a constant 1. The gates' test enables stay
+# free and are timed from the port. A netlist from synthesis has no scan
+# flops yet, and nothing is held in it.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+if {[llength $scan_flops]} {
+    # Scan enables of the flops, not of the clock gates
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 # ============================================================================
 # Boundary
@@ -51,11 +59,12 @@ set core [at_mean_arrival clk]
 # Partition ports
 # ============================================================================
 
-# The top's 4 ns at its scan pins and its wire to the partition, which
-# reached 4.18 ns at a scan input in the flat layouts of 2.0 and 3.0. The
-# top's scan flops take a partition's scan output up to 9 ps after the
-# partition's mean clock, so outputs hold 10 ps past it.
-set_input_delay  {*}$core -max 4500 [all_inputs -no_clocks]
+# The top's 4 ns at its scan pins and its wire to the partition. scan_en
+# fans out to every register of the top and reached 4.63 ns at a partition
+# pin in the 3.1 layout, once shift timed it. The top's scan flops take a
+# partition's scan output up to 9 ps after the partition's mean clock, so
+# outputs hold 10 ps past it.
+set_input_delay  {*}$core -max 5000 [all_inputs -no_clocks]
 set_input_delay  {*}$core -min 0    [all_inputs -no_clocks]
 set_output_delay {*}$core -max 4000 [all_outputs]
 set_output_delay {*}$core -min -10  [all_outputs]

@@ -30,8 +30,16 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 # ============================================================================
 
 # Shift mode holds scan_en high, so flops take their scan input and every
-# clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# clock gate is open. The case value goes on the scan flops' enables, not
+# on the port, because the timer passes no rising edge through a clock
+# gate whose test enable is a constant 1. The gates' test enables stay
+# free and are timed from the port. A netlist from synthesis has no scan
+# flops yet, and nothing is held in it.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+if {[llength $scan_flops]} {
+    # Scan enables of the flops, not of the clock gates
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 # ============================================================================
 # Boundary
@@ -104,6 +112,12 @@ set_max_delay 870 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks 
 set_max_delay 870 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# The clock gates of the APB bridge run on pclk and take scan_en, which is
+# timed on clk, as their test enable. No bound of one core cycle can hold
+# that crossing with the port's 4 ns budget, and scan_en holds still
+# through the whole shift, so these two gates lose their enable check.
+set_disable_timing -from CLK -to SE [get_cells -hierarchical -filter "ref_name =~ ICG*" u_apb_bridge.*]
 
 # Both resets are asynchronous and enter through their own synchronizers,
 # so hold has no meaning for them. An input delay of 0 starts their paths,

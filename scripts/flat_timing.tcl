@@ -80,7 +80,6 @@ if {[info commands ::sta::find_timing_paths_cmd] eq ""} {
     set paths       [dict create]
     set ports       [dict create]
     set groups      [dict create]
-    set before      [dict create]
     set group_names [dict create]
     set examples    [dict create]
     foreach row $rows {
@@ -110,11 +109,7 @@ if {[info commands ::sta::find_timing_paths_cmd] eq ""} {
             }
             check {
                 lassign $rest stage name count
-                if {$stage eq "final"} {
-                    fail "$mode $corner: check_setup found $count $name"
-                } else {
-                    dict set before $mode $corner $name $count
-                }
+                fail "$mode $corner: check_setup found $count $name"
             }
             path {
                 lassign $rest scope class check slack start end group kind_of_end arrival required start_arrival margin \
@@ -140,14 +135,6 @@ if {[info commands ::sta::find_timing_paths_cmd] eq ""} {
             group {
                 lassign $rest name check slack start end
                 dict set groups $mode $corner $name $check [list $slack $start $end]
-            }
-            before {
-                lassign $rest check slack start end group kind_of_end arrival required start_arrival margin \
-                    start_clock end_clock
-                dict set before $mode $corner $check \
-                    [dict create slack $slack start $start end $end group $group end_kind $kind_of_end \
-                         arrival $arrival required $required start_arrival $start_arrival margin $margin \
-                         start_clock $start_clock end_clock $end_clock]
             }
             consistency {
                 lassign $rest scope class check class_slack port_slack
@@ -572,78 +559,54 @@ if {[info commands ::sta::find_timing_paths_cmd] eq ""} {
     # Shift mode
     heading $rst "Shift-mode setup"
     puts $rst "Both clocks run at 10 ns in shift. The table below gives the worst shift"
-    puts $rst "setup path with ``scan_en`` held at its port, as the shift constraints"
-    puts $rst "set it, and with the case value moved to the scan flops, as these"
-    puts $rst "sessions time it."
+    puts $rst "setup path at each corner."
     puts $rst ""
     set shift_rows {}
     foreach corner $corners {
-        foreach {stage label} {before "scan_en at port" after "scan_en at flops"} {
-            if {$stage eq "before"} {
-                set path [expr {[dict exists $before shift $corner setup] ? [dict get $before shift $corner setup] : {}}]
-                set open [expr {[dict exists $before shift $corner "unconstrained endpoints"] ?
-                                [dict get $before shift $corner "unconstrained endpoints"] : 0}]
-            } else {
-                set path [path_of shift $corner all all setup]
-                set open 0
-            }
-            if {![dict size $path]} {
-                lappend shift_rows [list $corner $label $open missing "" ""]
-                continue
-            }
-            lappend shift_rows [list $corner $label $open [ps [dict get $path slack]] \
-                "``[dict get $path start]``" "``[dict get $path end]``"]
+        set path [path_of shift $corner all all setup]
+        if {![dict size $path]} {
+            lappend shift_rows [list $corner missing "" ""]
+            continue
         }
+        lappend shift_rows [list $corner [ps [dict get $path slack]] \
+            "``[dict get $path start]``" "``[dict get $path end]``"]
     }
-    puts $rst [table {Corner Case "Unconstrained endpoints" "Setup slack" Startpoint Endpoint} $shift_rows]
+    puts $rst [table {Corner "Setup slack" Startpoint Endpoint} $shift_rows]
     puts $rst ""
 
     foreach corner $corners {
-        foreach stage {before after} {
-            set path [expr {$stage eq "before" ?
-                ([dict exists $before shift $corner setup] ? [dict get $before shift $corner setup] : {}) :
-                [path_of shift $corner all all setup]}]
-            if {![dict size $path] || [dict get $path slack] eq "none"} {
-                continue
-            }
-            set which [expr {$stage eq "before" ? "With ``scan_en`` held at its port" : "As timed here"}]
-            set text "$which, the worst shift setup slack at $corner is [described $path]."
-            if {[dict get $path end_kind] ne "path_delay"} {
-                append text " The path ends on a clock edge, with a required time of\
-                    [ps [dict get $path required]] ps."
-                paragraph $rst $text
-                continue
-            }
-            set bound [expr {[dict get $path required] + [dict get $path margin]}]
-            append text " The path is in the group ``[dict get $path group]`` and is held to a\
-                set_max_delay bound of [ps $bound] ps, less a library setup time of\
-                [ps [dict get $path margin]] ps, instead of a clock edge, so the period does\
-                not enter it."
-            if {![string match */* [dict get $path start]]} {
-                append text " Its input delay of 0 ps counts from the clock's mean arrival at\
-                    the port registers, [ps [dict get $path start_arrival]] ps, which the bound's\
-                    -ignore_clock_latency does not remove, and the data arrives at\
-                    [ps [dict get $path arrival]] ps against a required time of\
-                    [ps [dict get $path required]] ps."
-            } elseif {[dict get $path start_clock] ne [dict get $path end_clock]} {
-                append text " It crosses from ``[dict get $path start_clock]`` to\
-                    ``[dict get $path end_clock]``, and its data path takes\
-                    [ps [dict get $path arrival]] ps of the bound from the launching clock pin."
-            }
-            paragraph $rst $text
+        set path [path_of shift $corner all all setup]
+        if {![dict size $path] || [dict get $path slack] eq "none"} {
+            continue
         }
+        set text "The worst shift setup slack at $corner is [described $path]."
+        if {[dict get $path end_kind] ne "path_delay"} {
+            append text " The path ends on a clock edge, with a required time of\
+                [ps [dict get $path required]] ps."
+            paragraph $rst $text
+            continue
+        }
+        set bound [expr {[dict get $path required] + [dict get $path margin]}]
+        append text " The path is in the group ``[dict get $path group]`` and is held to a\
+            set_max_delay bound of [ps $bound] ps, less a library setup time of\
+            [ps [dict get $path margin]] ps, instead of a clock edge, so the period does\
+            not enter it."
+        if {![string match */* [dict get $path start]]} {
+            append text " Its input delay of 0 ps counts from the clock's mean arrival at\
+                the port registers, [ps [dict get $path start_arrival]] ps, which the bound's\
+                -ignore_clock_latency does not remove, and the data arrives at\
+                [ps [dict get $path arrival]] ps against a required time of\
+                [ps [dict get $path required]] ps."
+        } elseif {[dict get $path start_clock] ne [dict get $path end_clock]} {
+            append text " It crosses from ``[dict get $path start_clock]`` to\
+                ``[dict get $path end_clock]``, and its data path takes\
+                [ps [dict get $path arrival]] ps of the bound from the launching clock pin."
+        }
+        paragraph $rst $text
     }
     paragraph $rst "The bounds on the resets and on the crossings between ``clk`` and ``pclk``\
         are one functional core cycle in both modes, so the shift setup slack stays\
         near that of func however slow the shift clock runs."
-    if {[dict exists $before shift SS "unconstrained endpoints"]} {
-        paragraph $rst "The timer passes no rising edge through an integrated clock gate whose\
-            test enable is constant 1. With ``scan_en`` held at its port, every register\
-            behind a gate therefore went untimed in shift, which hid the crossing paths.\
-            The sessions hold the scan enable of each scan flop at 1 instead, and leave\
-            the gates' test enables free and without checks, since the enable does not\
-            change during shift."
-    }
 
     # Result
     heading $rst Result
@@ -958,41 +921,6 @@ proc setup_findings {stage} {
         puts $report "check_setup ($stage): $count $name"
     }
     return $findings
-}
-
-# ============================================================================
-# Shift-mode clock gates
-# ============================================================================
-
-# The timer passes no rising edge through a clock gate whose test enable
-# is constant 1, so with scan_en held at its port every register behind a
-# gate goes untimed in shift. The case value moves to the scan flops' own
-# enables, and the gates' test enables, which hold still during shift,
-# lose their checks.
-if {$mode eq "shift"} {
-    setup_findings before
-    set path_end [worst_end setup {}]
-    if {$path_end ne ""} {
-        set text [path_text $path_end]
-        puts $table [join [concat before setup [path_fields $path_end $text]] \t]
-        puts $report "==== worst setup with scan_en held at its port\n$text"
-    }
-
-    set gate_enables {}
-    set flop_enables {}
-    foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-        lappend gate_enables [get_pins [get_full_name $cell]/SE]
-    }
-    foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
-        lappend flop_enables [get_pins [get_full_name $cell]/SE]
-    }
-    if {![llength $gate_enables] || ![llength $flop_enables]} {
-        stop "no clock gates or scan flops found"
-    }
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 $flop_enables
-    set_false_path -to $gate_enables
-    puts $report "shift: scan_en case value moved to [llength $flop_enables] scan flops, [llength $gate_enables] gate test enables unchecked"
 }
 
 setup_findings final

@@ -877,27 +877,6 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
-# With scan_en held at its port the timer passes no edge through the clock
-# gates, and every register behind one loses its clock. As in flat timing,
-# the case value moves to the scan flops' enables, and the gates' test
-# enables, which hold still during shift, lose their checks.
-if {$mode eq "shift"} {
-    set gate_enables {}
-    set flop_enables {}
-    foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-        lappend gate_enables [get_pins [get_full_name $cell]/SE]
-    }
-    foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
-        lappend flop_enables [get_pins [get_full_name $cell]/SE]
-    }
-    if {![llength $gate_enables] || ![llength $flop_enables]} {
-        stop "no clock gates or scan flops found"
-    }
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 $flop_enables
-    set_false_path -to $gate_enables
-}
-
 set period [get_property [get_clocks clk] period]
 puts $table "session\t$grade\t$period\t$mode\t$corner"
 
