@@ -54,8 +54,15 @@ Clock     Func period  Shift period  Uncertainty             Enters
 ========  ===========  ============  ======================  ==========
 
 In the func mode ``scan_en`` must be low. In the shift mode ``scan_en`` is
-high and both clocks run at 10 ns. The block contains its clock tree, and the
-arcs of its Liberty views include the clock insertion delay.
+high and both clocks run at 10 ns. The shift constraints hold the scan enable
+of every scan flop at 1 and leave the ``scan_en`` port free, because an
+OpenSTA-based timer passes no rising clock edge through a clock gate whose
+test enable is a constant 1. The gates' test enables are then timed from
+``scan_en``, except those of the two ``pclk`` gates of the APB bridge, whose
+check would be a crossing from ``clk``. A chip-level shift mode must hold the enables in the same way,
+or the registers behind the block's clock gates go untimed without a warning.
+The block contains its clock tree, and the arcs of its Liberty views include
+the clock insertion delay.
 
 The insertion delay and skew of each clock at the registers of the final
 layouts are listed below in ps (Lacewing-BIF clock report, run 018 of
@@ -140,7 +147,7 @@ Port group                                              Direction  Mode    Max d
 ``cfg_read``, ``rst_n``
 ``code_data``, ``code_strobe``                          out        func    600 ps     0 ps       40 fF
 ``cfg_rdata``                                           out        func    600 ps     0 ps       10 fF
-every input, ``scan_*`` included                        in         shift   4.5 ns     0 ps
+every input, ``scan_*`` included                        in         shift   5 ns       0 ps
 every output, ``scan_*`` included                       out        shift   4 ns       -10 ps     as func
 ======================================================  =========  ======  =========  =========  ==========
 
@@ -159,10 +166,11 @@ top's buffers. The code outputs carry 40 fF in the partition's constraints,
 the channel wire of about 120 um from an east copy to the east band, so
 that the partition sizes its output drivers to reach the east band without
 a buffer. In shift mode the top's scan pins have 4 ns, since scan shifts
-at 10 ns. The top's wire from its scan pins to a partition's scan inputs
-adds up to 0.18 ns, so the partition's inputs have 4.5 ns in that mode,
-and its outputs hold 10 ps past the mean clock, since the top's scan flops
-that take them are clocked up to 9 ps later than the partition's mean.
+at 10 ns. ``scan_en`` fans out from its pin to every register of the top
+and reaches a partition's ``scan_en`` pin up to 0.63 ns later, so the
+partition's inputs have 5 ns in that mode. Its outputs hold 10 ps past the
+mean clock, since the top's scan flops that take them are clocked up to
+9 ps later than the partition's mean.
 Revisions up to 2.0 gave every port 4 ns with a minimum of 0 ps in shift
 mode, which the flat layouts did not meet at the scan pins (4.18 ns at a
 scan input and 8.8 ps of hold short at a scan output in 2.0), though flat

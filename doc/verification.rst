@@ -1016,6 +1016,14 @@ listed below.
        ``2ed315f``, so that revision 3.0 keeps every register.
      - equal
      - DR-24
+   * - register clocks
+     - Every register and macro clock pin of each final netlist, in func
+       and shift, in sessions of OpenROAD's timer as sign-off runs it: each
+       must have a rising clock arrival, and shift as many as func. One bad
+       input must fail (``make register-clocks-fault``: the shift
+       constraints with ``scan_en`` held at its port).
+     - every register in both modes
+     - none
 
 Revision 2.0 is checked by the same scripts on both of its levels. The
 spare cells of both levels are measured by make check-spares, whose
@@ -1039,6 +1047,12 @@ endpoint that a functional input reaches, at SS and FF, on OpenROAD's
 extraction of the final top, as sign-off's parasitics are, for the run
 records; it judges nothing, and its table script (``port_table.py``) fails
 on an unreadable line, as it did on a three-field line.
+
+Revision 3.2 adds ``make check-register-clocks``, once a grade. With the
+shift constraints of 3.1, which held ``scan_en`` at its port, it fails in
+both grades: 465 of the partition's 4,877 registers and 392 of the top's
+4,754 have a rising clock edge in shift (run 020). With the constraints of
+3.2 every register of both levels has one in both modes.
 
 The benches of the scan shift, four-state reset and pass-buffer latency
 simulations print their verdict and end in ``$fatal`` on a failure, so that
