@@ -89,9 +89,10 @@ check-overflow:
 # Register clocks
 # ============================================================================
 
-# Sign-off's timer must give every register a rising clock edge in both
-# modes. A clock gate whose test enable is held at a constant 1 passes no
-# rising edge there, which the layout tool's timer does not show.
+# OpenROAD's timer, with the kit's Liberty as shipped, must give every
+# register a rising clock edge in both modes. There a clock gate whose test
+# enable is held at a constant 1 passes no rising edge, which the layout
+# tool's timer does not show.
 REGISTER_GRADE   ?=
 REGISTER_WORK    ?= build/register_clocks$(REGISTER_GRADE)
 REGISTER_SDC_DIR ?= constraints

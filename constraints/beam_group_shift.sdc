@@ -30,8 +30,9 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # Shift mode holds scan_en high, so flops take their scan input and every
 # clock gate is open. The case value goes on the scan flops' enables, not
-# on the port, because the timer passes no rising edge through a clock
-# gate whose test enable is a constant 1. The gates' test enables stay
+# on the port. With the kit's Liberty, whose clock gate has conditional
+# clock arcs, OpenSTA passes no rising edge through a gate whose test
+# enable is a constant 1. The gates' test enables stay
 # free and are timed from the port. A netlist from synthesis has no scan
 # flops yet, and nothing is held in it.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]

@@ -55,7 +55,8 @@ Clock     Func period  Shift period  Uncertainty             Enters
 
 In the func mode ``scan_en`` must be low. In the shift mode ``scan_en`` is
 high and both clocks run at 10 ns. The shift constraints hold the scan enable
-of every scan flop at 1 and leave the ``scan_en`` port free, because an
+of every scan flop at 1 and leave the ``scan_en`` port free. With the kit's
+Liberty as shipped, whose clock gate has conditional clock arcs, an
 OpenSTA-based timer passes no rising clock edge through a clock gate whose
 test enable is a constant 1. The gates' test enables are then timed from
 ``scan_en``, except those of the two ``pclk`` gates of the APB bridge, whose

@@ -1018,8 +1018,9 @@ listed below.
      - DR-24
    * - register clocks
      - Every register and macro clock pin of each final netlist, in func
-       and shift, in sessions of OpenROAD's timer as sign-off runs it: each
-       must have a rising clock arrival, and shift as many as func. One bad
+       and shift, in sessions of OpenROAD's timer with the kit's Liberty as
+       shipped: each must have a rising clock arrival, and shift as many as
+       func. One bad
        input must fail (``make register-clocks-fault``: the shift
        constraints with ``scan_en`` held at its port).
      - every register in both modes
@@ -1052,7 +1053,11 @@ Revision 3.2 adds ``make check-register-clocks``, once a grade. With the
 shift constraints of 3.1, which held ``scan_en`` at its port, it fails in
 both grades: 465 of the partition's 4,877 registers and 392 of the top's
 4,754 have a rising clock edge in shift (run 020). With the constraints of
-3.2 every register of both levels has one in both modes.
+3.2 every register of both levels has one in both modes. The sign-off
+command reads its own copy of the kit's sequential Liberty, with one of the
+clock gate's clock arcs made unconditional, and its shift timing of 3.1 had
+timed the registers behind the gates. What 3.2 adds there are the checks
+on the gates' test enables.
 
 The benches of the scan shift, four-state reset and pass-buffer latency
 simulations print their verdict and end in ``$fatal`` on a failure, so that

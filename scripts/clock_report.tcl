@@ -154,7 +154,8 @@ if {[info commands find_timing_paths] eq ""} {
 
     # Shift must reach as many registers as func does, and as late. This
     # timer passes the clock through a gate held open by case analysis,
-    # which sign-off's does not, so check-register-clocks counts there too.
+    # which OpenSTA with the kit's Liberty does not, so check-register-clocks
+    # counts there too.
     foreach level $levels {
         foreach corner $corners {
             dict for {clock values} [dict get $figures $level func $corner clock] {

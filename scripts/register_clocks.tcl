@@ -2,9 +2,10 @@
 # register_clocks.tcl  rising clock edge at every register, each mode
 # ============================================================================
 
-# OpenROAD's timer, as sign-off runs it, times this once a level and mode.
-# Run by tclsh, it compares those sessions instead: every register must
-# have a rising clock arrival in each mode, and shift as many as func.
+# OpenROAD's timer, with the kit's Liberty as shipped, times this once a
+# level and mode. Run by tclsh, it compares those sessions instead: every
+# register must have a rising clock arrival in each mode, and shift as
+# many as func.
 
 set levels {beam_group bif_top}
 set modes  {func shift}
