@@ -80,3 +80,9 @@ rel-6,bif_top,signoff,f029df1,7c88403,87.1,0,3.6,0,0,18309,3054.7,13.3,5.8,relea
 rel-6,bif_top_1150,signoff,f029df1,7c88403,16.1,0,3.6,0,0,18309,3054.7,13.3,5.8,release
 rel-6,flat,flat timing 941 ps,f029df1,7c88403,73.6,0,5.0,,,,,,,release
 rel-6,flat,flat timing 870 ps,f029df1,7c88403,2.6,0,5.0,,,,,,,release
+clk-0,beam_group and bif_top,register clocks on the 3.1 shift constraints (465 and 392 registers with a rising edge in shift),f029df1,704fcdc,,,,,,,,,,020-shift-clocks
+sft-a,bif_top_1150,sign-off timing (flop enables held; gate enables timed),f029df1,,-4155.2,-8308.0,3.6,,,,,,,020-shift-clocks
+sft-b,bif_top_1150,sign-off timing (a with a false path from scan_en to pclk; constrained fails),f029df1,,16.1,0,3.6,,,,,,,020-shift-clocks
+sft-c,beam_group_1150,sign-off timing (false path to every gate enable; constrained fails),f029df1,,19.3,0,5.7,,,,,,,020-shift-clocks
+sft-d,bif_top_1150,sign-off timing (pclk gates' enable check left out),f029df1,1a21726,16.1,0,3.6,,,,,,,020-shift-clocks
+sft-d,beam_group_1150,sign-off timing (shift input budget 5 ns),f029df1,1a21726,19.3,0,5.7,,,,,,,020-shift-clocks
