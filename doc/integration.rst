@@ -213,7 +213,8 @@ Software then waits for ``STATUS.BUSY`` to fall before it restarts the
 rasterizer.
 
 Each beat of a sweep gives one cycle of ``mod_strobe`` a fixed number of
-cycles later, and ``mod_code`` holds its value between strobes.
+cycles later (Lacewing-BIF interface and register map, Modulator codes),
+and ``mod_code`` holds its value between strobes.
 
 Scan
 ====
