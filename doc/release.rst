@@ -4,6 +4,100 @@ Lacewing-BIF release record
 
 .. sectnum::
 
+Release 3.2
+===========
+
+Release 3.2 of Lacewing-BIF is commit ``8469f87``. It mends the shift
+constraints of both levels and both grades and adds the register-clock
+check. RTL, testbench, layouts, func constraints, views other than the
+shift SDC, and every limit are those of 3.1. No flow or RTL file changed,
+and the layout's recorded figures (cells, area, wire length, power) equal
+those of release 3.1.
+
+The 3.1 shift constraints held ``scan_en`` at 1 on its port. With the
+kit's Liberty, whose clock gate has conditional clock arcs, OpenSTA then
+passes no rising edge through any clock gate, so a chip team timing scan
+with the handed-off shift SDC would have left every register behind a
+gate untimed. The sign-off command reads its own copy of the sequential
+Liberty, without that condition, and had timed those registers. The 3.2
+constraints hold the enable of every scan flop instead, and time the
+gates' test enables from ``scan_en``, but for the two ``pclk`` gates of
+the APB bridge. The partition's shift input budget is 5 ns, since
+``scan_en`` reaches the partitions' pins up to 4.63 ns after the top's
+mean clock. The change is described in run 020.
+
+The release run was one ``make signoff`` from a clean clone of that commit.
+It rebuilt both levels from the sources to GDS, signed off all four
+configurations on that one build and ran every project check, the
+clock-dependent ones once a grade. Both final DEFs and netlists came out
+identical, byte for byte, to those of the working build of run 020. The
+run took 154 minutes and ended with ``make signoff: every step of
+revision 3.2 passed``. **The design is signed off in both grades**:
+SIGNOFF PASS at all four configurations, every project check passed, and
+signoff/pending is empty.
+
+Sign-off runs
+-------------
+
+================================================  ===============  ======================================
+Run                                               Configuration    Verdict
+================================================  ===============  ======================================
+``signoff run signoff/beam_group.toml``           beam_group       SIGNOFF PASS, 28 checks passed
+``signoff run signoff/beam_group_1150.toml``      beam_group_1150  SIGNOFF PASS, 28 checks passed
+``signoff run signoff/bif_top.toml``              bif_top          SIGNOFF PASS, 29 checks passed
+``signoff run signoff/bif_top_1150.toml``         bif_top_1150     SIGNOFF PASS, 29 checks passed
+================================================  ===============  ======================================
+
+``signoff run --release`` ran on the working build of run 020, whose DEFs
+and netlists equal the release run's, after the release run: SIGNOFF PASS
+at ``beam_group`` (29 checks, the lock included), ``beam_group_1150``
+(29), ``bif_top`` (30) and ``bif_top_1150`` (30). The lock check is not
+applicable in a clean clone, which holds no copy of the locked limits.
+
+The figures that changed are listed below beside those of release 3.1;
+every other figure of the 3.1 record holds unchanged (release run of
+3.2).
+
+=====================================  ================  ================  ================  ================
+Figure                                 3.1, 941 ps       3.1, 870 ps       3.2, 941 ps       3.2, 870 ps
+=====================================  ================  ================  ================  ================
+partition shift setup at SS (ps)       +5,183.3          +5,183.3          +3,965.1          +3,965.1
+top shift setup at SS (ps)             +218.8            +147.8            +218.8            +147.8
+shift hold at FF, partition, top (ps)  +5.7, +3.6        +5.7, +3.6        +5.7, +3.6        +5.7, +3.6
+registers with a rising edge in        465, 392          465, 392          4,877, 4,754      4,877, 4,754
+shift, partition, top
+timed endpoints, partition, top        21,192, 22,870    the same          21,383, 22,936    the same
+top exceptions                         14                14                15                15
+=====================================  ================  ================  ================  ================
+
+The register counts are those of the register-clock check, with the kit's
+Liberty, out of 4,877 and 4,754. The 3.1 shift figures were measured on
+the same layout with the 3.1 constraints (run 020). The shift setup of the
+partition is now that of ``scan_en`` at a clock gate's test enable; the
+top's worst shift setup and both levels' worst shift hold are on paths
+that the 3.1 constraints timed too. No ECO or metal change was made, so
+none was set aside.
+
+Project checks
+--------------
+
+Every project check of the release run passed, those of 3.1 and the two
+added: ``make check-register-clocks`` in each grade, and ``make
+register-clocks-fault``, which must see that check fail with ``scan_en``
+held at its port. The records that the checks wrote (the clock reports,
+the latency tables and the flat-timing summaries of both grades) name
+commit ``8469f87`` and were published with make records.
+
+Closed and open
+---------------
+
+Closed in this release: the shift constraints, which now give every
+register of both levels a rising clock edge in OpenSTA with the kit's
+Liberty, and time the clock gates' test enables. Open, as listed in the
+README: the test enables of the APB bridge's two ``pclk`` gates, which
+shift does not time, the top's ``scan_en`` tree, which no timing sizes,
+and the items of 3.1.
+
 Release 3.1
 ===========
 

@@ -24,11 +24,15 @@ Lacewing-BIF design specification, Speed grades). Revision 3.1 closes the
 top's one-track global-route overflow of 3.0 at its cause, the egress
 registers that placement had left away from their pins, and raises the
 ingress hold at FF as sign-off counts it from +2.2 ps to at least +8 ps
-(run 019); the partition's layout is that of 3.0.
+(run 019); the partition's layout is that of 3.0. Revision 3.2 keeps the
+3.1 layouts and mends the shift constraints of both levels, which held
+`scan_en` at its port and so stopped the rising clock edge at every clock
+gate in OpenSTA with the kit's Liberty; they now hold each scan flop's
+enable and time the gates' test enables (run 020).
 
 ![bif_top routed, revision 3.1](doc/images/bif_top_final.png)
 
-*bif_top routed (revision 3.1, run 019): the four partitions at the
+*bif_top routed (revision 3.1, run 019, also the layout of 3.2): the four partitions at the
 corners, the eight pass-buffer banks in the center column around the
 splitter and crossbar, the ingress band on the west edge and the egress
 band on the east edge.*
@@ -50,29 +54,31 @@ to right (run 019). In 3.0 the root trunks of two egress code gates ran
 down the band's west column to the channel mouth; in 3.1 every code
 register and gate stays in the band.*
 
-Version 3.1, commit `7c88403`. **The design is signed off in both
+Version 3.2, commit `8469f87`. **The design is signed off in both
 grades.** The release run, one `make signoff` from a clean clone of commit
-`7c88403` (142 minutes), gave SIGNOFF PASS at `beam_group`,
-`beam_group_1150`, `bif_top` and `bif_top_1150` on one build and passed
-every project check of both grades, `make check-overflow` included, and
-ended with `make signoff: every step of revision 3.1 passed`.
-signoff/pending is empty. `signoff run --release` gives SIGNOFF PASS at all four configurations
-(29, 29, 30 and 30 checks, the lock included) on the working build, whose
-DEFs and netlists equal the release run's. The figures below come from the
-release run unless another is named, and the release record is
-[doc/release.rst](doc/release.rst).
+`8469f87` (154 minutes), gave SIGNOFF PASS at `beam_group`,
+`beam_group_1150`, `bif_top` and `bif_top_1150` on one build, passed
+every project check of both grades, the register-clock check and its bad
+input included, and ended with `make signoff: every step of revision 3.2
+passed`. signoff/pending is empty. `signoff run --release` gives SIGNOFF
+PASS at all four configurations (29, 29, 30 and 30 checks, the lock
+included) on the working build, whose final DEFs and netlists equal the
+release run's. No flow or RTL file changed since release 3.1. The figures below come from the release run unless another is
+named, and the release record is [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
 The targets of both grades are listed below against the figures of the
-release run unless another run is named, beside those of release 3.0 (941
-ps / 870 ps). The two grades share one layout, so size, spares, SLVT share
+3.2 release run unless another run is named, beside those of release 3.0
+(941 ps / 870 ps). Only the shift figures differ from those of release
+3.1. The two grades share one layout, so size, spares, SLVT share
 and the Liberty views are the same in both.
 
-| Target | Specification | Revision 3.1, 941 ps | Revision 3.1, 870 ps grade | Revision 3.0, 941 / 870 ps | Run |
+| Target | Specification | Revision 3.2, 941 ps | Revision 3.2, 870 ps grade | Revision 3.0, 941 / 870 ps | Run |
 |---|---|---|---|---|---|
 | Setup at SS, 5% OCV | no negative slack | partition +90.3 ps, top +87.1 ps, flat +73.6 ps | partition +19.3 ps, top +16.1 ps, flat +2.6 ps | partition +90.3 / +19.3, top +107.6 / +36.6, flat +85.7 / +14.7 ps | release run |
 | Hold at SS and FF | no negative slack | partition +5.7 ps, top +3.6 ps, flat +5.0 ps | partition +5.7 ps, top +3.6 ps, flat +5.0 ps | partition +5.7, top +2.2, flat +5.8 ps | release run |
+| Shift mode: every register timed, setup at SS and hold at FF | no negative slack | every register and macro of both levels with a rising clock edge (`make check-register-clocks`); partition +3,965.1 and +5.7 ps, top +218.8 and +3.6 ps | the same registers; partition +3,965.1 and +5.7 ps, top +147.8 and +3.6 ps | with the 3.1 constraints, on the same layout: 465 of the partition's 4,877 and 392 of the top's 4,754 registers with a rising edge in OpenSTA with the kit's Liberty | release run, run 020 |
 | Ingress (`rin_*`) at 870 ps, as sign-off counts it | no negative slack | | setup +16.1 ps, hold at FF at least +8 ps (port sessions on sign-off's extraction: +15.0 and +8.3 ps); flat setup +2.6 ps | setup +36.6 ps, hold +2.2 ps; flat setup +17.8 ps | release run, run 019 |
 | Power (workload, TT) | | partition 52.0 mW, top with partitions 279.3 mW | partition 54.1 mW, top 289.9 mW | 52.0 / 54.1, 279.0 / 289.6 mW | release run |
 | Static IR drop | within 3% per rail: top 2.5%, partition 0.5% | partition 0.19% (VDD) and 0.21% (VSS), top 1.79% and 2.06%, summed 1.98% and 2.26% | partition 0.20% and 0.22%, top 1.86% and 2.14%, summed 2.05% and 2.36% | top 1.83% and 2.06% / 1.91% and 2.14% | release run |
@@ -116,11 +122,14 @@ are goals in the locked limits:
 
 ## Earlier releases
 
-Release 3.0 is commit `625414d`, release 2.0 commit `2ed315f`, release 1.2
-commit `49a2193` and release 1.1 commit `4889b46`; their records are in
-[doc/release.rst](doc/release.rst). Each builds from its own commit: clone
-the repository, check out the commit, make `build` a folder or a link to
-one, and run `make signoff`. At `625414d` that builds revision 3.0 and
+Release 3.1 is commit `7c88403`, release 3.0 commit `625414d`, release 2.0
+commit `2ed315f`, release 1.2 commit `49a2193` and release 1.1 commit
+`4889b46`; their records are in [doc/release.rst](doc/release.rst). Each
+builds from its own commit: clone the repository, check out the commit,
+make `build` a folder or a link to one, and run `make signoff`. At
+`7c88403` that builds revision 3.1 and signs it off in both grades (142
+minutes in its release run), with the shift constraints that hold
+`scan_en` at its port. At `625414d` it builds revision 3.0 and
 signs it off in both grades (141 minutes in its release run), and ends with
 `make signoff failed: overflow`, 3.0's open item. At `2ed315f` it builds
 and signs off revision 2.0 at 941 ps (71 minutes in its release run). At
@@ -154,6 +163,11 @@ Closed:
   ladder of buffers and hold cells, so that sign-off's ingress hold at FF
   is at least +8 ps while its setup keeps +16.1 ps and flat timing's
   +2.6 ps, with every bit's figures before and after (runs 017 to 019);
+- the shift constraints of both levels and grades: every scan flop's
+  enable is held, not the `scan_en` port, so every register and macro has
+  a rising clock edge in shift in OpenROAD with the kit's Liberty (`make
+  check-register-clocks`, which failed on the 3.1 constraints), and the
+  clock gates' test enables are timed from `scan_en` (run 020);
 - sign-off of `beam_group`, `bif_top`, `beam_group_1150` and
   `bif_top_1150` on one layout (SIGNOFF PASS at all four);
 - the project's own checks in both grades: flat timing with every driven
@@ -195,6 +209,16 @@ Open:
 - The ingress window and flat timing run in the plain timer, where the
   budgets' reference register may be an SRAM clock pin; sign-off leaves
   macros out. The window figures of the top's own view were not used.
+- The test enables of the APB bridge's two `pclk` clock gates are not timed
+  in shift: `scan_en` is timed on `clk`, and no bound of one core cycle can
+  hold that crossing with the port's 4 ns budget. The top's `scan_en` tree
+  is sized by no timing and reaches the partitions' pins up to 4.63 ns
+  after the top's mean clock, which the partition's shift input budget of
+  5 ns allows for (run 020).
+- The sign-off command times shift with its own copy of the kit's
+  sequential Liberty, in which the clock gate passes the rising edge with
+  its test enable held, so its shift timing of 3.1 did not show the fault
+  that the register-clock check finds with the kit's Liberty.
 - The lock check is not applicable in a clean clone, which holds no copy of
   the locked limits.
 
@@ -221,7 +245,8 @@ final-beam_group`, `make final-bif_top`, `make checks`, `make
 check-spares`, `make flat-timing`, `make liberty-check`, `make
 latency-netlist`, `make clock-reports`, `make pictures`, `make flag-proof`,
 `make bench-faults`, `make partition-budgets`, `make ingress-window`, `make
-ingress-ports`. The
+ingress-ports`, `make check-register-clocks` and its bad input `make
+register-clocks-fault`. The
 checks write their generated records (latency tables, clock reports,
 flat-timing summaries, one of each a grade) under `build/records`, and
 `make records` copies them into `doc/` and `runs/`, refusing any that names
@@ -251,7 +276,7 @@ process kit is ASAP7 with its fakeram SRAM views.
 | `model/` | reference model and its tests |
 | `constraints/` | SDC by level, mode and speed grade |
 | `flow/` | floorplan, grid, scan, spare cells, placement, clock tree, routing, ECO, final and view stages by level, and the trial fix (`flow/bif_top_trial`) |
-| `scripts/` | floorplan, scan, SLVT, spare, latency, flat timing, partition budget, ingress window and port, Liberty, LEF, clock and IR checks, extraction as sign-off's, global-route edge trace, GDS merge, pictures |
+| `scripts/` | floorplan, scan, SLVT, spare, latency, flat timing, partition budget, ingress window and port, Liberty, LEF, clock, register-clock and IR checks, extraction as sign-off's, global-route edge trace, GDS merge, pictures |
 | `tests/` | scan, reset and latency benches, the mutant survivor pairs and proofs, the full-scale flag proof, the partition budget check, the testbench's and the spare check's bad inputs |
 | `trial/` | the trial fix: RTL patch and make rules |
 | `signoff/` | sign-off configurations, locked limits, feed points, pending items |
