@@ -86,3 +86,9 @@ sft-b,bif_top_1150,sign-off timing (a with a false path from scan_en to pclk; co
 sft-c,beam_group_1150,sign-off timing (false path to every gate enable; constrained fails),f029df1,,19.3,0,5.7,,,,,,,020-shift-clocks
 sft-d,bif_top_1150,sign-off timing (pclk gates' enable check left out),f029df1,1a21726,16.1,0,3.6,,,,,,,020-shift-clocks
 sft-d,beam_group_1150,sign-off timing (shift input budget 5 ns),f029df1,1a21726,19.3,0,5.7,,,,,,,020-shift-clocks
+rel-7,beam_group,signoff,f029df1,8469f87,90.3,0,5.7,0,0,19101,3118.9,60.1,3.8,release
+rel-7,beam_group_1150,signoff,f029df1,8469f87,19.3,0,5.7,0,0,19101,3118.9,60.1,3.8,release
+rel-7,bif_top,signoff,f029df1,8469f87,87.1,0,3.6,0,0,18309,3054.7,13.3,5.8,release
+rel-7,bif_top_1150,signoff,f029df1,8469f87,16.1,0,3.6,0,0,18309,3054.7,13.3,5.8,release
+rel-7,flat,flat timing 941 ps,f029df1,8469f87,73.6,0,5.0,,,,,,,release
+rel-7,flat,flat timing 870 ps,f029df1,8469f87,2.6,0,5.0,,,,,,,release
