@@ -139,6 +139,42 @@ reset-netlist: reset-models
 	$(call check_simulation,$(CHECKS_WORK)/reset_netlist/cells.v $(TOP_NETLIST) $(PARTITION_NETLIST) -f tests/reset/bench.f --top reset_tb,$(CHECKS_WORK)/reset_netlist/sim.log)
 
 # ============================================================================
+# Register-reset bench
+# ============================================================================
+
+# The bench of tests/register_reset in four states, so that a register that
+# no reset reaches reads unknown after the first reset, at the core period
+# of each speed grade. The RTL files are those of the top's design file,
+# taken from REGISTER_RESET_RTL, so that a patched copy can be run.
+REGISTER_RESET_RTL ?= rtl
+REGISTER_RESET_OUT ?= build/register_reset
+
+.PHONY: register-reset
+
+register-reset:
+	@mkdir -p $(REGISTER_RESET_OUT)
+	@files=$$(python3 -c "import json; print(' '.join(json.load(open('designs/bif_top.json'))['files']))" \
+	    | sed 's#rtl/#$(REGISTER_RESET_RTL)/#g'); \
+	[ -n "$$files" ] || { echo "FAIL register-reset: no RTL files in designs/bif_top.json"; exit 1; }; \
+	failed=0; \
+	for period in 0.941 0.870; do \
+	    log=$(REGISTER_RESET_OUT)/resets_$$period.log; \
+	    $(SIM) --timescale 1ns/1ps tests/reset/clock_gate_cell.v tb/models/sram_model.v \
+	        tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v $$files \
+	        tests/register_reset/register_reset_tb.sv --top register_reset_tb \
+	        +test=resets +period_ns=$$period > $$log 2>&1; \
+	    status=$$?; \
+	    verdict=$$(grep "^BENCH " $$log | tail -1); \
+	    if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q "^ERROR" $$log; then \
+	        echo "PASS register-reset at $$period ns, four states: $$(grep 'register reads compared' $$log)"; \
+	    else \
+	        echo "FAIL register-reset at $$period ns, four states: exit $$status, $${verdict:-no verdict}, first error: $$(grep -m 1 '^ERROR' $$log)"; \
+	        failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+# ============================================================================
 # Trial fix
 # ============================================================================
 
