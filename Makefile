@@ -369,6 +369,7 @@ ci:
 	signoff run signoff/bif_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI)/bif_top
 	signoff run signoff/beam_group_1150.toml --only design,bench -j 8 --out $(CI)/beam_group_1150
 	signoff run signoff/bif_top_1150.toml --only design,bench -j 8 --out $(CI)/bif_top_1150
+	$(SUBMAKE) register-reset register-reset-fault
 	$(SUBMAKE) flag-proof flag-proof-open
 	$(SUBMAKE) ci-flow
 	$(SUBMAKE) prove-placed-beam_group
@@ -377,7 +378,7 @@ ci:
 	signoff run signoff/bif_top.toml --early $(TOP)/synth/bif_top.v --out $(CI)/early_bif_top
 	signoff run signoff/beam_group_1150.toml --early $(BG)/2_place.def --out $(CI)/early_beam_group_1150
 	signoff run signoff/bif_top_1150.toml --early $(TOP)/synth/bif_top.v --out $(CI)/early_bif_top_1150
-	@echo "ci: 15 passed, 0 failed"
+	@echo "ci: 16 passed, 0 failed"
 
 # ============================================================================
 # Sign-off inputs
@@ -408,6 +409,7 @@ signoff: final-beam_group views-beam_group final-bif_top signoff/bif_top.feeds.t
 	$(SUBMAKE) rtl-release-2.0 || failed="$$failed rtl"; \
 	$(SUBMAKE) flag-proof flag-proof-open || failed="$$failed flag-proof"; \
 	$(SUBMAKE) mutant-window mutant-window-open mutant-bridge mutant-bridge-open || failed="$$failed mutant-proofs"; \
+	$(SUBMAKE) register-reset register-reset-fault || failed="$$failed register-reset"; \
 	$(SUBMAKE) bench-faults || failed="$$failed bench-faults"; \
 	$(SUBMAKE) register-clocks-fault || failed="$$failed register-clocks-fault"; \
 	$(SUBMAKE) -k checks PARTITION_NETLIST=$(BG)/final.v TOP_NETLIST=$(TOP)/final.v || failed="$$failed checks"; \

@@ -94,6 +94,17 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v", "tb/models/sram_model.v"]
 
 # ------------------------------------------------------------------------------
+# Benches beside the design's own
+# ------------------------------------------------------------------------------
+
+# Register values through each reset, read at the register port, from a
+# power-up state that the simulator randomises
+[[extra_bench]]
+top      = "register_reset_tb"
+files    = ["tests/register_reset/register_reset_tb.sv"]
+plusargs = ["+test=resets +verilator+rand+reset+2 +verilator+seed+11"]
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
