@@ -70,8 +70,9 @@ stays clean in Verilator and in the four-state simulator.
 Each run is one entry of plusargs and prints ``BENCH PASS`` or ``BENCH FAIL``
 as its verdict. After ``BENCH FAIL`` the bench calls ``$fatal``, so that the
 simulator exits with a nonzero status, because ``$finish`` exits with 0
-whatever its argument. The twelve runs together take 11 to 16 s in Verilator,
-well under the 40 s allowed. The runs are listed below with the review cases
+whatever its argument. The twelve runs together took 22.5 s in Verilator in
+the sign-off command's bench check of run 021, under the 40 s allowed for all
+runs together, the register-reset bench's run (about 8 s) included. The runs are listed below with the review cases
 that they cover.
 
 .. list-table::
@@ -420,6 +421,9 @@ writes in a core reset succeed      ``core_reset`` ends with ``BENCH FAIL``,
 The first copy passes the two register-port resets that ``apb_reset`` made
 before, because no flag is set while they act.
 
+``make bench-faults`` also holds the bad input of the register-reset bench
+(section Register values through each reset).
+
 One-bit changes of the flag logic
 ---------------------------------
 
@@ -526,6 +530,115 @@ registers read 0xFFFF after the sweep. The run fails unless the saturating
 beats fall as planned, before the reset has acted, between its action and
 the rising pin, and after both reads.
 
+Register values through each reset
+----------------------------------
+
+A second bench of ``bif_top``, ``register_reset_tb`` in
+``tests/register_reset``, checks every register against its reset value
+after each reset, with the register first loaded off that value. It is
+written from Lacewing-BIF interface and register map, Resets and Registers,
+and stands beside the testbench, which is locked. It instantiates
+``bif_top`` as ``dut``, drives the rasterizer, the polygon controller and
+the APB, and reads 237 registers at the register port: the 13 control and
+status registers, the 32 facet gains and words 0 to 47 of each partition.
+Each read must equal the interface's value bit for bit, so an unknown bit
+fails in four states. Its one run, ``+test=resets``, takes the steps below
+in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 60 34
+
+   * - Step
+     - State
+     - Every register read against
+   * - 1
+     - both resets from the power-up state
+     - its reset value
+   * - 2
+     - loaded: facet gains 0x7FF and 4,095 for facet 21, beam gains 4,095,
+       staggers 8 + 2j + g for beam j of partition g, every seam lane that
+       answers enabled for beam 7 - l with start 256 and step 0x5A5A. Two
+       sweeps of 64 columns and a tail of 40 on facet 21 with ``SEAM``
+       0xF, the first with ``FIRST``, saturate every beam's code, take
+       underruns from a rasterizer that pauses one cycle in 29, and count
+       one ignored request. Then ``SWEEP_LEN`` 0x081F07FF and
+       ``SWEEP_MODE`` 0x000F707F, every field off its reset value, are
+       committed, so ``PENDING`` reads 1
+     - the loaded value; the bench fails if any register would read its
+       reset value here
+   * - 3
+     - register-port reset alone
+     - the loaded value
+   * - 4
+     - core reset alone, 200 cycles into a flush sweep of the committed
+       set, after a second commit
+     - its reset value
+   * - 5
+     - a ``CTRL`` write with no write of ``SWEEP_LEN`` or ``SWEEP_MODE``
+       since the core reset, and a start request on facet 3
+     - ``ACTIVE_LEN`` and ``ACTIVE_MODE`` read the reset values of
+       ``SWEEP_LEN`` and ``SWEEP_MODE``, ``FACET`` reads 3 (these three
+       only)
+   * - 6
+     - everything loaded again and committed twice, both resets together
+       in a flush sweep
+     - its reset value
+
+The counters and flags are expected from the bench's own count at the ports:
+the cycles with ``rin_ready`` high and ``rin_valid`` low, and the beams with
+a code of 1,023 at a strobe. The bench runs in two places:
+
+* ``make register-reset`` runs it in the four-state simulator at 941 and at
+  870 ps (1,188 reads a run). Registers start unknown there, so a register
+  that no reset reaches fails at step 1. CI and ``make signoff`` run it.
+* The sign-off configurations of ``bif_top`` and ``bif_top_1150`` list it
+  as an extra bench, with one run in Verilator from a random start
+  (``+verilator+rand+reset+2``, seed 11). The command's coverage and mutant
+  checks run it beside the testbench's runs, in CI too, and the mutant
+  check requires every run to pass with no mutant on. The command's bench
+  check and its netlist simulations run the testbench's twelve runs only,
+  and at a release the extra bench counts for neither coverage nor
+  mutants. The run takes about 8 s in Verilator for 149 us of simulated
+  time.
+
+It does not run on the synthesized or final netlists, and the sign-off
+command runs it from one random start only. Seeds 1 to 6 at 870 ps passed
+once in run 021.
+
+Its bad input is a copy of the RTL in which the staged ``SEAM`` field of
+``SWEEP_MODE`` is left out of the reset (``tests/bench_faults/seam_reset_lost.patch``).
+The copy passes all twelve runs of the testbench: it differs from the RTL
+only where a ``SEAM`` other than 0 is staged before a reset and not written
+again before it is read or committed, which no run does, and Verilator
+starts the testbench's registers at zero. Three checks must see it
+fail, with the results below (run 021).
+
+==============================  ===============================================
+Check                           Result on the bad copy
+==============================  ===============================================
+``make register-reset-fault``   both runs of ``make register-reset`` fail,
+                                first error ``SWEEP_MODE after the first reset
+                                of both pins: read 0x000x0080, expected
+                                0x00000080``
+``make bench-faults``,          the bench as the sign-off command builds it
+``seam_reset_lost``             ends with ``BENCH FAIL``, error ``SWEEP_MODE
+                                after a core reset alone in mid-sweep: read
+                                0x000f0080, expected 0x00000080``
+sign-off command's design,      coverage and mutants end in error: the run of
+bench, coverage and mutant      ``register_reset_tb`` does not pass, first
+checks, as CI runs them         error ``SWEEP_MODE after the first reset of
+                                both pins: read 0x000a0080``; design and bench
+                                pass
+==============================  ===============================================
+
+The same kind of copy was made once for each of the other six reset
+assignments of the staged settings in ``reg_block`` (run 021). The
+testbench's twelve runs caught ``COLUMNS``, ``TAIL``, ``FRACTION`` and
+``FIRST`` and missed ``DIRECTION`` and ``FLUSH`` as they missed ``SEAM``;
+``make register-reset`` caught all six at step 1. These copies are not kept
+as bad inputs.
+
 Sign-off checks
 ===============
 
@@ -544,7 +657,9 @@ grouped below.
      - Review cases
    * - function
      - testbench on the RTL, coverage, mutants, and the testbench on the
-       synthesized and final netlists
+       synthesized and final netlists; the register-reset bench of section
+       Register values through each reset counts for coverage and mutants
+       at ``bif_top``
      - both, through the top's testbench
      - DR-3, DR-4, DR-7 to DR-11, DR-14
    * - logic
@@ -593,6 +708,9 @@ branch coverage            99.1%          100%
 mutants, all               29 of 30       29 of 30
 mutants, control           15 of 20       19 of 20
 =========================  =============  ==============
+
+With the register-reset bench counted too, the figures of ``bif_top`` are
+the same (run 021).
 
 The mutants that survived the earlier testbench are listed below with their
 outcome now. Numbers are those of each level's draw.

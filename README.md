@@ -178,6 +178,14 @@ Closed:
   LEF abstracts, Liberty views against flat timing and the spare check;
 - the partition's VDD drop, traced to clock buffers on rail dead ends
   (run 017) and brought from 0.476% to 0.197% at 870 ps (run 018).
+- register values through each reset: a bench of its own,
+  `tests/register_reset`, loads every register of the top off its reset
+  value, reads all 237 at the register port after each reset and checks
+  that a sweep committed after a core reset takes the reset sweep
+  settings; it runs in four states (`make register-reset`, in CI) and
+  inside the sign-off command's coverage and mutant checks, and a copy
+  of the RTL whose staged `SEAM` field misses its reset fails all three
+  (run 021).
 
 Open:
 - Thin margins of the 870 ps grade: flat timing's ingress setup is
@@ -219,6 +227,11 @@ Open:
   sequential Liberty, in which the clock gate passes the rising edge with
   its test enable held, so its shift timing of 3.1 did not show the fault
   that the register-clock check finds with the kit's Liberty.
+- The testbench is locked: its own runs miss a staged `DIRECTION`,
+  `FLUSH` or `SEAM` field that a reset leaves (run 021), which the
+  register-reset bench catches. That bench runs on the RTL only, not on
+  the netlists; the sign-off command runs it from one random start, and
+  at a release it counts for neither coverage nor mutants.
 - The lock check is not applicable in a clean clone, which holds no copy of
   the locked limits.
 
@@ -227,7 +240,8 @@ Open:
 The test command is `make ci`; `.ci/run` installs what the machine lacks
 and calls it. It runs the model's tests and the latency measurement, the
 sign-off command's lock, design, bench, coverage and mutant checks at both
-levels, the design and bench checks at the 1.15 GHz grade, the flag proof
+levels, the design and bench checks at the 1.15 GHz grade, the
+register-reset bench in four states and its bad input, the flag proof
 and its bad inputs, the partition through placement with its floorplan
 check and the equivalence of its placed netlist, and the early sign-off of
 both levels in both grades.
@@ -246,7 +260,8 @@ check-spares`, `make flat-timing`, `make liberty-check`, `make
 latency-netlist`, `make clock-reports`, `make pictures`, `make flag-proof`,
 `make bench-faults`, `make partition-budgets`, `make ingress-window`, `make
 ingress-ports`, `make check-register-clocks` and its bad input `make
-register-clocks-fault`. The
+register-clocks-fault`, `make register-reset` and its bad input `make
+register-reset-fault`. The
 checks write their generated records (latency tables, clock reports,
 flat-timing summaries, one of each a grade) under `build/records`, and
 `make records` copies them into `doc/` and `runs/`, refusing any that names
@@ -277,7 +292,7 @@ process kit is ASAP7 with its fakeram SRAM views.
 | `constraints/` | SDC by level, mode and speed grade |
 | `flow/` | floorplan, grid, scan, spare cells, placement, clock tree, routing, ECO, final and view stages by level, and the trial fix (`flow/bif_top_trial`) |
 | `scripts/` | floorplan, scan, SLVT, spare, latency, flat timing, partition budget, ingress window and port, Liberty, LEF, clock, register-clock and IR checks, extraction as sign-off's, global-route edge trace, GDS merge, pictures |
-| `tests/` | scan, reset and latency benches, the mutant survivor pairs and proofs, the full-scale flag proof, the partition budget check, the testbench's and the spare check's bad inputs |
+| `tests/` | scan, reset, register-reset and latency benches, the mutant survivor pairs and proofs, the full-scale flag proof, the partition budget check, the benches' and the spare check's bad inputs |
 | `trial/` | the trial fix: RTL patch and make rules |
 | `signoff/` | sign-off configurations, locked limits, feed points, pending items |
 | `designs/` | design files of both levels in both grades and of the trial fix for the sign-off command |
