@@ -4,6 +4,35 @@ Lacewing-BIF release record
 
 .. sectnum::
 
+After release 3.2
+=================
+
+Commit ``dc633d9`` adds the register-reset bench (``tests/register_reset``),
+which checks every register of the top against its reset value after each
+reset, and its bad inputs (run 021). No RTL, constraint, flow or layout
+file changed. It is not a release: the design, its views and every figure
+of release 3.2 stand.
+
+One ``make signoff`` from a clean clone of that commit rebuilt both levels,
+with final DEFs and netlists identical byte for byte to those of the 3.2
+release run, and took 113 minutes. It ended with ``make signoff: every step
+of revision 3.2 passed``, the new steps ``make register-reset``, ``make
+register-reset-fault`` and the third case of ``make bench-faults``
+included.
+
+================================================  ===============  ======================================
+Run                                               Configuration    Verdict
+================================================  ===============  ======================================
+``signoff run signoff/beam_group.toml``           beam_group       SIGNOFF PASS, 28 checks passed
+``signoff run signoff/beam_group_1150.toml``      beam_group_1150  SIGNOFF PASS, 28 checks passed
+``signoff run signoff/bif_top.toml``              bif_top          SIGNOFF PASS, 29 checks passed
+``signoff run signoff/bif_top_1150.toml``         bif_top_1150     SIGNOFF PASS, 29 checks passed
+================================================  ===============  ======================================
+
+With the register-reset bench counted, the top's coverage stayed at 99.4%
+of lines and 99.1% of branches and its mutants at 29 of 30 and 15 of 20 in
+both grades.
+
 Release 3.2
 ===========
 

@@ -84,3 +84,16 @@ The bad inputs, each of which must fail:
    seam_reset_lost failed as it must, test=resets,verilator+rand+reset+2,verilator+seed+11: ERROR 84133.300 ns: SWEEP_MODE after a core reset alone in mid-sweep: read 0x000f0080, expected 0x00000080
 
 The two earlier cases of ``make bench-faults`` still fail as they must.
+
+Full sign-off
+=============
+
+One ``make signoff`` from a clean clone of commit ``dc633d9`` took 113
+minutes and ended with ``make signoff: every step of revision 3.2
+passed``: SIGNOFF PASS at ``beam_group`` (28 checks), ``beam_group_1150``
+(28), ``bif_top`` (29) and ``bif_top_1150`` (29), every project check of
+both grades, ``make register-reset``, ``make register-reset-fault`` and the
+three cases of ``make bench-faults``. Its final DEFs and netlists equal
+those of the 3.2 release run byte for byte. The top's coverage and
+mutant figures were those above in both grades; its testbench runs took
+19.9 s (941 ps) and 16.1 s (870 ps).

@@ -94,3 +94,4 @@ rel-7,flat,flat timing 941 ps,f029df1,8469f87,73.6,0,5.0,,,,,,,release
 rel-7,flat,flat timing 870 ps,f029df1,8469f87,2.6,0,5.0,,,,,,,release
 rr-1,bif_top,register-reset bench on the RTL: four states at 941 and 870 ps and the sign-off function checks with it,f029df1,dc633d9,,,,,,,,,,021-register-reset
 rr-2,bif_top,register-reset bench on a copy without the SEAM reset: every check that runs it fails,f029df1,dc633d9,,,,,,,,,,021-register-reset
+rr-3,all,make signoff of dc633d9 from a clean clone: every step passed in 113 min,f029df1,dc633d9,,,,,,,,,,021-register-reset

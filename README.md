@@ -66,6 +66,15 @@ included) on the working build, whose final DEFs and netlists equal the
 release run's. No flow or RTL file changed since release 3.1. The figures below come from the release run unless another is
 named, and the release record is [doc/release.rst](doc/release.rst).
 
+Commit `dc633d9`, after release 3.2, adds the register-reset bench and its
+bad inputs (run 021); no RTL, constraint, flow or layout file changed, and
+it is not a release. One `make signoff` from a clean clone of `dc633d9`
+(113 minutes) built final DEFs and netlists identical to the release
+run's, gave SIGNOFF PASS at all four configurations (28, 28, 29 and 29
+checks) with the register-reset bench counted in the top's coverage and
+mutant checks, and ended with `make signoff: every step of revision 3.2
+passed`.
+
 ## Targets and results
 
 The targets of both grades are listed below against the figures of the
