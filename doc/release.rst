@@ -33,6 +33,13 @@ With the register-reset bench counted, the top's coverage stayed at 99.4%
 of lines and 99.1% of branches and its mutants at 29 of 30 and 15 of 20 in
 both grades.
 
+``signoff run --release`` then ran on that clone's build for the two
+configurations that changed, ``bif_top`` and ``bif_top_1150``, which now
+list the register-reset bench: SIGNOFF PASS at both, 29 checks each, with
+the lock not applicable in a clone, which holds no copy of the locked
+files. The partitions' configurations did not change and were not run
+with ``--release`` again.
+
 Release 3.2
 ===========
 

@@ -97,3 +97,7 @@ three cases of ``make bench-faults``. Its final DEFs and netlists equal
 those of the 3.2 release run byte for byte. The top's coverage and
 mutant figures were those above in both grades; its testbench runs took
 19.9 s (941 ps) and 16.1 s (870 ps).
+
+``signoff run --release`` on the clone's build afterwards: SIGNOFF PASS at
+``bif_top`` and ``bif_top_1150`` (29 checks each, the lock not applicable
+in the clone).

@@ -73,7 +73,8 @@ it is not a release. One `make signoff` from a clean clone of `dc633d9`
 run's, gave SIGNOFF PASS at all four configurations (28, 28, 29 and 29
 checks) with the register-reset bench counted in the top's coverage and
 mutant checks, and ended with `make signoff: every step of revision 3.2
-passed`.
+passed`; `signoff run --release` on its build then gave SIGNOFF PASS at
+`bif_top` and `bif_top_1150`, the two configurations that changed.
 
 ## Targets and results
 
